@@ -1,0 +1,613 @@
+========================
+velella-rp specification
+========================
+
+velella-rp is the reaction point of a dual-port 400 Gb/s RoCE NIC. It holds the
+DCQCN rate state of the flows that are cached from host memory and tells the
+transmit scheduler, for each send request, whether the flow may send the packet.
+The block is one flat ASAP7 design, ``velella_rp``, at 900 MHz. It contains two
+identical lanes, one per port, a configuration unit and a timebase, in about
+50,000 standard cells and 20 SRAM macros. Cell counts are estimates until
+synthesis.
+
+What is seen at the ports and registers, including the context layout and the
+bit-exact arithmetic, is specified in *velella-rp interface*. Figures that come
+from runs are kept in the run records.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - Both lanes, configuration, the core side of the timebase
+   * - ``tb_clk``
+     - ``tb_clk``
+     - 6.4 ns (156.25 MHz)
+     - Timebase accumulator, asynchronous to ``clk``
+   * - shift
+     - ``clk``, ``tb_clk``
+     - 10 ns (100 MHz)
+     - Both domains, in mode ``shift`` only
+
+The core clock is 1.5 times the minimum-frame rate of one 400 Gb/s port. An
+84-byte minimum frame (64 bytes plus preamble and gap) arrives at 595.2 Mpps,
+and 1.5 times this is 893 MHz, rounded up to 900 MHz. At 900 MHz a port at full
+rate offers 0.661 send requests per cycle, and the lane must also take CNPs,
+timer events, installs and replays.
+
+The block has two modes, ``func`` and ``shift``, with one SDC each. In
+``shift`` every flop is on a scan chain and both clocks run at 100 MHz. Timing
+is signed off at the slow corner (SS, 0.63 V, 100 C) and, for hold, also at the
+fast corner.
+
+Lane
+====
+
+Each lane serves one port and has its own scheduler, CNP and context-memory
+ports. Lane 0 takes the west half of the die and lane 1 the east half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``rp_req_queue``
+     - Scheduler request queue and CNP queue, each with skid space so that
+       ``ready`` is a register
+   * - ``rp_arbiter``
+     - Picks one event a cycle and applies the set hold, the bank-conflict
+       check and the issue rules
+   * - ``rp_miss_queue``
+     - ``MQ_DEPTH`` entries, each holding a missed event and room for one
+       128-bit fill context
+   * - ``rp_tag_store``
+     - Two ``fakeram7_256x34`` macros, two ways each
+   * - ``rp_ctx_store``
+     - Eight ``fakeram_256x64`` macros as four bank pairs, with one write
+       buffer per bank pair
+   * - ``rp_rate_pipe``
+     - Operand register, rate cut, alpha average, increase steps, token
+       refill and grant decision, W register
+   * - ``rp_sweeper``
+     - Issues alpha and increase timer events across the cache
+   * - ``rp_cmu_if``
+     - Ordered request queue for fetches and write-backs, fill register
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a send request is valid on its port. An
+uncontended hit has its response valid on the port in cycle 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - IN
+     - Port register at the north edge (request queue head)
+   * - 2
+     - A
+     - Arbitration, set hold, bank-conflict check, miss-queue and CMU-queue
+       room check, tag macro address
+   * - 3
+     - T
+     - Tag read, registered beside the tag macros
+   * - 4
+     - C
+     - Tag compare and hit way, miss-queue lookup by flow, fetch of a miss,
+       victim choice and tag write of an install, data macro address
+   * - 5
+     - X0
+     - Data read, set and way compare against the W register and the bank
+       pair's write buffer, bank-pair select and bypass, operand register
+   * - 6
+     - X1
+     - Partial products and compression of the rate-cut and refill
+       multiplies, alpha and increase terms, lane time sampled
+   * - 7
+     - X2
+     - Final adds of both multiplies (the rate cut's last stage), refill,
+       grant decision
+   * - 8
+     - W
+     - New context written to its bank pair or write buffer, response leaves
+       the rate pipeline, status counters
+   * - 9
+     - OUT
+     - Response register at the north edge
+
+An event at X0 in cycle n is at W in cycle n+3. The same-location loop is
+therefore X0, X1 and X2, and a second event on one context can enter X0 three
+cycles after the first, when it takes the first event's result from the W
+register.
+
+Set hold and bypass
+-------------------
+
+The arbiter holds an event whose set was issued one or two cycles earlier. This
+applies to flow events (set = flow bits 7:0), timer events and installs alike,
+so two events that meet on one context, or an install and an event on its set,
+are always at least three cycles apart. A held candidate is skipped and the
+round robin moves to the next one.
+
+X0 compares the cache location (set and way), not the flow, with two sources:
+
+- the W register, which holds the event three cycles ahead, and
+- the bank pair's write buffer, which holds a write that lost its bank to a
+  read and has not yet retired.
+
+When both match, the W register is the newer write and is taken. These are the
+only bypass sources. A read five or more cycles behind a write to its location
+either sees the written word in the macro or finds the write still in the
+buffer.
+
+Bank pairs and write buffers
+----------------------------
+
+Each bank pair is two ``fakeram_256x64`` macros side by side in data width
+(context bits 63:0 and 127:64) with one port. Reads at C have priority. A write
+at W that meets a read goes to the bank pair's one-entry write buffer and
+retires in the next cycle without a read to that bank pair. The arbiter holds a
+candidate whose read would find its bank pair's write buffer full while another
+write to that bank pair arrives, because neither write could then be placed.
+
+The base arbiter stalls while its chosen candidate waits on such a bank
+conflict, and nothing else issues in that cycle. The second engineering change
+alters only this rule.
+
+Arbiter
+-------
+
+Candidates are taken in this order of priority:
+
+1. miss-queue replays, oldest first,
+2. installs (fills waiting in the miss queue), oldest first,
+3. a round robin of the scheduler request, the CNP and the timer event.
+
+A timer event that has waited 64 cycles wins the round robin. A new event from
+a port or the sweeper issues only while the miss queue has room for every event
+that could miss ahead of it (occupancy plus the new events in A, T and C below
+``MQ_DEPTH``) and the CMU request queue has room for every fetch that could be
+sent ahead of it. An install issues only if the CMU request queue has room for
+its write-back. The tag macros have one port, so nothing issues in the cycle in
+which an install is at C and writes its tag.
+
+A scheduler request and a CNP for one flow offered in the same cycle are
+ordered by the round robin. Events of one flow complete in the order in which
+they were issued.
+
+Context cache
+=============
+
+Each lane caches 1,024 contexts in 256 sets of four ways. The flow number is
+split into set (bits 7:0) and tag (bits 23:8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Store
+     - Organisation
+   * - Tags
+     - Tag macro 0 holds ways 0 and 1, macro 1 holds ways 2 and 3, both
+       addressed by set. A 34-bit word holds way A in bits 16:0 and way B in
+       bits 33:17, each as {valid, tag[15:0]} with valid in the top bit.
+   * - Contexts
+     - Bank pair b holds the sets whose bits 1:0 equal b, at word address
+       {set[7:2], way[1:0]}. Macro 2b holds context bits 63:0 and macro 2b+1
+       holds bits 127:64.
+
+The 128-bit context layout is given in *velella-rp interface*, section Context
+layout. It accounts for every bit, keeps the token credit in bits and the byte
+counter in bytes so that no unit drops a fraction that accumulates, and keeps
+the refill time in microseconds over 20 bits (1.05 s).
+
+Misses, fills and installs
+==========================
+
+The lane keeps at most one fetch outstanding per flow. A fetch counts as
+outstanding from the miss that sent it until its install has written the tag.
+
+Miss
+   At C, an event whose flow has any entry in the miss queue joins the queue
+   behind those entries, even on a hit, and sends no fetch. Otherwise a miss
+   allocates an entry and queues one fetch. The entry is reserved before the
+   fetch is sent, so every fill can be accepted.
+
+Fill
+   A fill is stored in the entry that sent its fetch, found by flow. That entry
+   then becomes an install candidate. Fills may return in any order.
+
+Install
+   The install picks a victim way at C. An invalid way is taken first. Otherwise
+   a pseudo-random way (from an LFSR) is taken among the ways that have no event
+   in X0 to W, no write-buffer entry and no flow with entries, waiting or
+   replaying, in the miss queue. If no way is eligible the install is cancelled
+   at C and retried later. It cannot starve, because the replays that block it
+   go first. The install writes the new tag at C, reads the victim context at
+   X0 and, if the victim way was valid, queues it as a write-back. The fill
+   context is written unchanged at W.
+
+Replay
+   The flow's queued events then replay in order. Each replay hits at C and
+   leaves the miss queue there. A flow with entries in the miss queue cannot be
+   chosen as a victim, so a replay never misses.
+
+Timer events address a set and way, not a flow. On an invalid way they are
+dropped at C.
+
+The CMU request queue is one ordered FIFO of fetches and write-backs. A
+write-back is queued at X0 of its install. An event of the victim flow is held
+by the set hold until three cycles after the install, so its miss at C comes
+two cycles after the write-back was queued, and the context memory unit, which
+handles requests in order, returns the written-back context.
+
+Responses leave at W and are registered at OUT. A request that misses is
+answered after its replay, so responses of different flows can leave out of
+order. Responses of one flow leave in request order.
+
+This replay and ordering protocol is the main hazard of the block. It is
+model-checked before the lane RTL is written, and each counterexample of the
+models is a directed testbench case.
+
+Rate arithmetic
+===============
+
+The lane applies DCQCN to each context. The exact formulas are in *velella-rp
+interface*, section Rate arithmetic. In outline:
+
+- Every request, CNP and timer event first refills the token credit at the old
+  current rate for the microseconds since the last refill, bounded by the
+  bucket.
+- A request is granted when the credit covers the packet, which is then
+  debited. Granted bytes step the byte stage once the byte threshold is
+  reached.
+- A CNP sets the target rate to the current rate, cuts the current rate by a
+  factor of (1 - alpha/2) and raises alpha by the gain 2^-k.
+- A timer event decays alpha unless a CNP arrived since the last one, and every
+  (``INCREASE_DIVIDE`` + 1)-th timer event steps the timer stage.
+- A stage step applies fast recovery, additive increase or hyper increase, with
+  both rates clamped at the line rate.
+
+The rate cut is a 19 by 16 bit multiply, because rc(131072 - alpha) equals
+rc·2^17 - rc·alpha. The refill is a 19 by 20 bit multiply of the current rate
+(Mb/s, which is bits per microsecond) by the elapsed microseconds. Both are
+split over X1 and X2. The first engineering change makes the cut round to
+nearest, which adds 65536 before the final shift in X2.
+
+Sweeper
+=======
+
+The sweeper issues one timer event every ``TIMER_INTERVAL`` cycles, and a value
+of 0 stops it. It visits each of the 1,024 contexts of its lane once per sweep,
+in an order in which consecutive timer events go to different bank pairs (for
+example set 0 way 0, set 1 way 0, set 2 way 0, set 3 way 0, set 0 way 1, and so
+on). At the reset interval of 48 cycles a sweep takes 49,152 cycles (54.6 us).
+The sweeper's refills also bound the elapsed time of every resident context to
+one sweep while it runs.
+
+Configuration
+=============
+
+The configuration unit, ``rp_cfg``, sits at the east edge. It parses packets
+from the 64-bit management stream, holds the parameter registers and the status
+counters, and answers on ``cfg_out``. The packet format and register map are
+given in *velella-rp interface*, section Configuration.
+
+Each lane keeps a registered copy of the parameters. Pipeline registers carry
+the parameters to both lanes and carry lane 1's CNPs from the west edge across
+the die, so no configuration or CNP wire spans the die in one cycle. A write
+reaches both lanes' copies before its response leaves.
+
+Timebase
+========
+
+The timebase, ``rp_timebase``, runs on ``tb_clk``. A phase accumulator adds 4
+each cycle modulo 625, which gives 156.25 ``tb_clk`` cycles per microsecond.
+Each wrap flips a toggle flop. The toggle crosses to ``clk`` through a two-flop
+synchronizer in ``rp_time``, and each observed change advances the core's
+20-bit microsecond count by one. A pipeline register copies the count to each
+lane. A single toggle bit is crossed, so the crossing cannot sample a mix of
+old and new bits, and the count can only step forward by one.
+
+Resets
+======
+
+``rst_n`` (core) and ``tb_rst_n`` (timebase) are active low and asynchronous at
+the port. Each passes through a three-flop synchronizer, ``rp_reset_sync``, in
+its own domain and is then used synchronously, on assertion and on release,
+because the ASAP7 scan flops have no asynchronous reset. Stage 2 gives
+``rst_early`` and stage 3 gives ``rst_logic``.
+
+Every ready output is cleared by ``rst_early`` and can be set only when both
+resets are released. A ready output therefore falls one edge before the logic
+behind it enters reset and rises only after it has left reset, so no port
+accepts a transfer while the logic behind it is in reset. In ``scan_mode`` the
+synchronizers are bypassed and reset comes straight from the port.
+
+A core reset alone clears the queues, the pipeline, the miss queue, the CMU
+queue, the counters and the parameters, and clears the core's microsecond count
+to 0. A 256-cycle sweep then writes every tag word invalid, with all ready
+outputs low. Cached contexts that were not written back are lost. The
+neighbours on ``rst_n`` act with the block:
+
+- the context memory unit drops every request that it accepted before the
+  reset and sends no fill for it,
+- the scheduler abandons every tag that is outstanding, and
+- the management sender abandons a partial packet and restarts at a packet
+  boundary.
+
+Because the count restarts at 0 while the contexts in host memory keep their
+old refill times, the first event of each context after a core reset gets an
+arbitrary elapsed time, and the bucket bounds its credit.
+
+A timebase reset alone clears the accumulator and the toggle. Clearing the
+toggle can flip it once, so lane time advances by at most one microsecond when
+the reset is asserted, then stands still while it is held, and resumes when it
+is released. Lane time never moves back. Refills during the reset see no
+elapsed time.
+
+The reset behaviour at each port is listed in *velella-rp interface*, section
+Resets.
+
+Test
+====
+
+Every flop is a scan flop. There are 16 chains, stitched after placement by
+location. Chains 0 to 14 are on ``clk`` and balanced in length (about 800 flops
+each for an estimated 12,000 flops). Chain 15 holds the ``tb_clk`` domain,
+about 15 flops, because chains that never mix clocks cannot be balanced across
+two domains of such different size. No chain ends on the first stage of a
+synchronizer. Chains 0 to 7 enter and leave on the west edge and chains 8 to
+15 on the east edge, next to the timebase.
+
+Clock gates are the kit's ICG cell behind ``rp_clock_gate``, with the test
+enable on ``scan_en``, so that every gated flop shifts. ``scan_mode`` bypasses
+the reset synchronizers. ``scan_out`` is tied low in the RTL and is driven by
+the chains once they are stitched.
+
+Floorplan
+=========
+
+The die is a rectangle near 3:2, wider than tall. It is sized for 46% starting
+utilization, defined as the standard-cell area of the netlist at floorplan
+(scan flops included) plus the macro area, over the core area. The outline is
+frozen at RTL freeze from the netlist's cell area.
+
+Bands and macros
+----------------
+
+Lane 0 takes the west half and lane 1 the east half, mirrored about the
+vertical centre line. Each lane has three bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Band
+     - Contents
+   * - North
+     - ``sch`` port registers within 20 um of the north edge, request queues,
+       arbiter, sweeper, the two tag macros of the lane
+   * - Middle
+     - The eight data macros as four columns, each column one bank pair of two
+       macros stacked (84 um)
+   * - South
+     - Operand select, rate pipeline, W stage, miss queue, CMU interface
+
+The four columns of a lane form two facing pairs. Each pair has a channel of
+about 20 um between its columns that holds the pair's write buffers, read
+select and write-data multiplexers. Macros are placed R0 or MY only, so that
+their M4 pins face their channel. The south band lies below the channel mouths.
+The response returns north through the gap between the lane's two column
+pairs. The gap between a macro and the core edge is either zero or at least
+14 um, because a shorter row beside a macro gets no well tap.
+
+The configuration unit and the timebase sit at the east edge and the CNP port
+registers at the west edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``sch0_*``, ``sch1_*`` (82 each), ``clk`` and ``rst_n`` at the centre
+     - 166
+   * - South
+     - ``cmu0_*``, ``cmu1_*`` (309 each)
+     - 618
+   * - West
+     - ``cnp0_*``, ``cnp1_*`` (26 each), ``scan_in[7:0]``,
+       ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+     - 70
+   * - East
+     - ``cfg_in_*``, ``cfg_out_*`` (67 each), ``tb_clk``, ``tb_rst_n``,
+       ``scan_in[15:8]``, ``scan_out[15:8]``
+     - 152
+
+Each lane's ``sch`` and ``cmu`` pins lie over that lane's half. The 618 south
+pins give an average pitch of 0.42 um along a 262 um edge, about nine 48 nm
+routing tracks per pin.
+
+Clock and power
+---------------
+
+The clock enters at the north centre, is buffered to the die centre and is
+balanced from there to both lanes. Macro clock pins join the register tree, not
+a separate macro tree. ``tb_clk`` enters at the east edge and has its own small
+tree.
+
+The supply grid uses the M1 and M2 rails, M5 and M6 straps that also cross the
+macros, and M7 straps that carry the block's supply pins and feed the IR
+analysis. Signal routing uses M1 to M7. SLVT cells are at most 28% of cells and
+LVT is unrestricted.
+
+Sizes and margins
+=================
+
+Macro area and outline
+----------------------
+
+A ``fakeram_256x64`` is 16.72 by 42.0 um (702.24 um2) and a
+``fakeram7_256x34`` is 8.93 by 42.0 um (375.06 um2). Sixteen data macros and
+four tag macros take 11,235.8 + 1,500.2 = 12,736 um2.
+
+At 46% utilization the core area is (S + 12,736 um2) / 0.46 for a standard-cell
+area S. The planned core of about 262 by 175 um (45,850 um2) corresponds to
+S = 8,350 um2, or 0.17 um2 per cell at 50,000 cells. S is replaced by the
+synthesized figure (see the run records).
+
+A lane's half is 131 um wide. Its four columns take 4 x 16.72 = 66.9 um and its
+two channels 40 um, which leaves 24 um for the response gap and the margins.
+The middle band is 84 um tall, and the north and south bands share the other
+91 um, the north band being at least the 42 um height of a tag macro.
+
+Scheduler port budget
+---------------------
+
+The scheduler's grant loop takes 722 ps of input and output delay, so 1,111 -
+722 = 389 ps of the cycle remain inside the block, and 356 ps after the 33 ps
+of setup uncertainty. Port budgets count from the mean clock arrival at the
+block's registers, which is how the sign-off measures them. A port register
+whose clock arrives later than the mean loses that difference on its output
+paths, and one whose clock arrives earlier loses it on its input paths.
+
+The output path (register, route, port buffer) is the longer one. The
+slow-corner RVT library, with a minimum-size register, a BUFx2 port buffer,
+a 4 fF load and the route taken as 0.173 fF/um of lumped capacitance, gives
+these estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register to port buffer
+     - Output path
+     - Left of 356 ps
+   * - 0 um
+     - 108 ps
+     - 248 ps
+   * - 20 um
+     - 151 ps
+     - 205 ps
+   * - 100 um
+     - 270 ps
+     - 86 ps
+   * - 200 um
+     - 411 ps
+     - -55 ps
+
+The ``sch`` registers are therefore placed within 20 um of the north edge. The
+port path then uses well under half of the in-block budget, and the remaining
+205 ps cover the route's resistance, the 5% derates and the offset of the
+register's clock arrival from the mean.
+
+The block's answer itself never crosses the die in this budget, because the
+request is registered at IN and the response at OUT, both at the north edge.
+
+Clock insertion delay of the scheduler ports
+--------------------------------------------
+
+The clock insertion delay from the ``clk`` pin to the clock pins of the
+``sch`` port registers must be at most 250 ps at the slow corner. The
+scheduler's clock must arrive at the block's mean register arrival, so the
+integrator matches the scheduler's clock latency to this insertion delay. The
+project's own script reports the insertion delay of the ``sch`` registers after
+the clock tree is built and fails above 250 ps. The figure is in the run
+records.
+
+Throughput
+----------
+
+Over randomly spread resident flows the bank pairs limit the issue rate. Each
+event reads its bank pair at C and writes it at W four cycles later, and the
+banks of successive events are independent and uniform over four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Arrangement
+     - Events per cycle
+   * - No write buffers, stall on every read-write collision
+     - 0.800
+   * - Write buffers
+     - 0.963
+   * - Write buffers and set hold
+     - 0.954
+   * - Required
+     - 0.8
+
+Without write buffers a read is stalled whenever the write arriving in its
+cycle is to its bank pair. With an issue rate x that happens with probability
+x/4, so x = 1 - x/4 and x = 0.8, with no margin. With the write buffers a stall
+needs a full buffer, a write arriving to that bank pair and a read to it in one
+cycle. Counting the buffer states and the writes in flight cycle by cycle gives
+0.963. The set hold adds a stall when a set repeats within two issues (about 1
+in 128 over 256 sets), which gives 0.954.
+
+A single flow is limited by the same-location loop to one event per three
+cycles. With events issued in cycles 3k, its reads at C fall in cycles 3k+2 and
+its writes at W in cycles 3k+6, that is 2 and 0 modulo 3, so they never meet
+on the bank pair. Each timer event on the flow's set takes one of the flow's
+three-cycle slots, and there are four per sweep. At a sweep of P cycles the rate is 1000/3 - 4000/P events per kilocycle, which is
+333.25 at the reset interval (P = 49,152) against the required 333.
+
+The miss-queue depth does not change these figures, because hits do not use the
+miss queue.
+
+Response latency
+----------------
+
+An uncontended hit is answered in 9 cycles (IN in cycle 1 to OUT in cycle 9),
+two cycles inside the 11 that the requirements allow. The two spare cycles are
+held for wire transport if a pipeline register has to be added on the path
+from W to OUT or from IN to A.
+
+Cell count and miss-queue depth
+-------------------------------
+
+The block is estimated at about 50,000 cells, of which about 12,000 are ``clk``
+flops. Each miss-queue entry holds an event and a 128-bit fill context, so the
+miss queue is the largest single consumer of flops. ``MQ_DEPTH`` (default 16,
+legal 8 to 32) is chosen from the cell count of trial synthesis. The chosen
+depth is pending (see the run records).
+
+Engineering changes
+===================
+
+After netlist freeze two changes arrive as ECOs on the routed database. Macros,
+pins and the clock tree stay frozen, and each ECO adds at most 200 cells and
+moves at most 400. New flops join existing clock leaves and scan chains.
+
+1. Rate-cut rounding. The cut rounds to nearest instead of truncating (see
+   *velella-rp interface*, section Rate arithmetic). The change lands on the
+   rate cut's last multiply stage in X2, the lane's tightest path.
+2. CNP precedence. A CNP waiting in a lane's arbiter goes ahead of a scheduler
+   request that is stalled on a bank conflict.
+
+The base layout keeps at least 60 ps of setup slack at the slow corner on the
+rate cut's last stage and on the arbiter's grant, and keeps the placement
+density near both low enough to add 200 cells without moving more than 400.
+The rounding adds a row of half adders, estimated at about 47 ps in RVT, which
+fits in the 60 ps reserve. The slack reached is in the run records.
