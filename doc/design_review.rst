@@ -1,0 +1,174 @@
+========================
+velella-rp design review
+========================
+
+The plan of the block was reviewed before design work by working concrete cases
+through it, with only the requirements and the plan to hand. The throughput,
+latency, macro area, pin counts and scheduler budget were recomputed and held.
+Their derivations are in *velella-rp specification*, section Sizes and margins.
+The findings below were shown with a failing case, and the plan was then fixed.
+A serious finding is closed only by the run that covers it. Runs are testbench
+runs (``+test=NAME``) unless stated otherwise.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 40 30 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A timer event for a way and a request for the flow held there issue
+       one cycle apart. The arbiter compared flows and a timer event carries
+       none, so the request read the context before the timer event wrote it,
+       and its write undid the alpha decay or increase. In the other order a
+       granted packet was not debited.
+     - The set hold covers every event kind, and X0 compares set and way with
+       the W register and the write buffer.
+     - ``hazards``
+   * - DR-2
+     - serious
+     - A flow cut to 7 Mb/s and retried every microsecond gained floor(7/8) =
+       0 bytes of credit per refill while its refill time moved on, so it was
+       not granted again.
+     - The credit is kept in bits, so rate times microseconds is exact.
+     - ``rate``
+   * - DR-3
+     - serious
+     - With the byte counter in kilobytes, 64-byte and 512-byte packets added
+       nothing, and the byte stage did not step for small packets.
+     - The byte counter counts bytes.
+     - ``rate``
+   * - DR-4
+     - serious
+     - A 16-bit microsecond refill time wraps every 65.5 ms. A flow written
+       back for 65.6 ms came back with 64 us of refill and was denied.
+     - A 20-bit refill time (1.05 s) in a re-derived layout, and a stated
+       outcome for a context away longer than that.
+     - ``rate``
+   * - DR-5
+     - serious
+     - A fetch was outstanding when ``rst_n`` alone was asserted. After the
+       reset the flow missed again and the old fill answered the new miss,
+       which could later install stale state with two fetches outstanding.
+     - The CMU shares the core reset and sends no fill for a request accepted
+       before it.
+     - ``core_reset``
+   * - DR-6
+     - serious
+     - ``rst_n`` fell between edges. The ready flops, which have no
+       asynchronous reset, were still high at the next edge while the queue
+       behind them reset, so a request was taken and lost.
+     - Reset is synchronous on assertion and release. Ready outputs clear one
+       synchronizer stage before the logic behind them.
+     - ``core_reset``
+   * - DR-7
+     - serious
+     - Fills for two flows of one empty set issued as installs one cycle
+       apart. Both read the tags before either wrote, both took way 0, and one
+       replay overwrote the other flow's context. An event of a victim flow
+       one cycle after its install could also hit the old tag.
+     - The install picks its victim and writes its tag at C, the tag port is
+       left free for that write, and the set hold covers installs.
+     - ``miss``
+   * - DR-8
+     - minor
+     - The alpha update reached 0x10000 after 139 CNPs at g = 1/16 and
+       wrapped to 0, after which a CNP cut nothing.
+     - alpha saturates at 0xFFFF.
+     - ``rate``
+   * - DR-9
+     - minor
+     - An asynchronously reset Gray register could change many bits at once
+       and be sampled as a mix. Time also stands still during a timebase
+       reset, which the plan did not allow for.
+     - The core keeps its own microsecond count. The crossing was later
+       replaced by a toggle (R2-3).
+     - ``tb_reset``
+   * - DR-10
+     - minor
+     - The ``tb_clk`` domain has a few dozen flops and ``clk`` about 12,000,
+       so 16 balanced chains that do not mix clocks cannot exist.
+     - Chains 0 to 14 are balanced on ``clk`` and chain 15 holds the
+       ``tb_clk`` domain.
+     - Scan shift simulation through every chain
+   * - DR-11
+     - minor
+     - A CNP 9 us after the last refill halved the rate first, so the next
+       request refilled all 10 us at the lower rate (62.5 KB instead of
+       118.75 KB at 100 Gb/s).
+     - Every event that changes the rate first refills at the old rate.
+     - ``rate``
+   * - DR-12
+     - minor
+     - The single-flow target has 0.33 events per kilocycle of margin. Timer
+       events on the flow's set take its slots, and a sweeper that issues a
+       set's four ways back to back gives 286.
+     - Timer events have the lowest priority with a 64-cycle age bound, the
+       sweep visits sets in turn at an even pace, and the single-flow figure
+       is measured with the sweeper running.
+     - ``workload``
+
+Second review
+=============
+
+The fixed plan was reviewed again for its protocol, timebase, boundary timing
+and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 40 30 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - serious
+     - A flow was installed while its queued events waited behind other
+       work. A second install in the set chose the new flow's way as its
+       victim, so the flow was evicted before its events replayed.
+     - A way whose flow has entries in the miss queue is not a victim, and
+       replays go ahead of installs.
+     - ``miss``, protocol models
+   * - R2-2
+     - serious
+     - A fill arrived and waited for its install. A miss of the same flow in
+       between found no fetch outstanding and fetched again, so two fills of
+       the flow returned.
+     - A fetch is outstanding until its install has written the tag, and an
+       event that joins the miss queue never fetches.
+     - ``miss``, protocol models
+   * - R2-3
+     - serious
+     - A timebase reset returned the Gray count to 0 in one step, and the core
+       count, advanced by the change of the synchronized count, jumped forward.
+     - A single toggle crosses to ``clk``, so lane time stops during the reset,
+       advances at most one microsecond and does not move back.
+     - ``tb_reset``
+   * - R2-4
+     - serious
+     - The scheduler budget of 389 ps inside the block left out the clock
+       insertion delay to the port registers, which adds to the output path as
+       seen by the scheduler.
+     - Port budgets count from the mean register clock arrival, as the
+       sign-off measures them. The ``sch`` registers have an insertion delay of
+       at most 250 ps at the slow corner, and the scheduler's clock is matched
+       to it. Open until the clock tree exists.
+     - The project's insertion-delay check after the clock tree
+   * - R2-5
+     - serious
+     - A core reset alone left the neighbours undefined. The scheduler waited
+       for tags that would not be answered, and the management sender could
+       continue a packet from its middle.
+     - The specification states the neighbours' duties. The scheduler
+       abandons its outstanding tags and the sender restarts at a packet
+       boundary.
+     - ``core_reset``
