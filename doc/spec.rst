@@ -414,8 +414,11 @@ about 20 um between its columns that holds the pair's write buffers, read
 select and write-data multiplexers. Macros are placed R0 or MY only, so that
 their M4 pins face their channel. The south band lies below the channel mouths.
 The response returns north through the gap between the lane's two column
-pairs. The gap between a macro and the core edge is either zero or at least
-14 um, because a shorter row beside a macro gets no well tap.
+pairs. The two tag macros sit against the north edge above the inner columns,
+one on each side of that gap, with their pins facing it. Along a row, the gap
+between two macros or between a macro and the core edge is either zero or at
+least 14 um plus the keep-outs, because a shorter row segment gets no well
+tap.
 
 The configuration unit and the timebase sit at the east edge and the CNP port
 registers at the west edge.
@@ -445,9 +448,10 @@ Pins
        ``scan_in[15:8]``, ``scan_out[15:8]``
      - 152
 
-Each lane's ``sch`` and ``cmu`` pins lie over that lane's half. The 618 south
-pins give an average pitch of 0.42 um along a 262 um edge, about nine 48 nm
-routing tracks per pin.
+Each lane's ``sch`` and ``cmu`` pins lie over that lane's half. Pins on the
+north and south edges are on M5, and pins on the east and west edges on M4.
+The south edge is the densest. A lane's 309 ``cmu`` pins take 119 um of its
+131 um at a pitch of 0.384 um (eight M5 tracks).
 
 Clock and power
 ---------------
@@ -478,9 +482,10 @@ S = 8,350 um2, or 0.17 um2 per cell at 50,000 cells. S is replaced by the
 synthesized figure (see the run records).
 
 A lane's half is 131 um wide. Its four columns take 4 x 16.72 = 66.9 um and its
-two channels 40 um, which leaves 24 um for the response gap and the margins.
-The middle band is 84 um tall, and the north and south bands share the other
-91 um, the north band being at least the 42 um height of a tag macro.
+two channels 40 um, which leaves 24 um for the gap between the column pairs
+and the margins. The middle band is 84 um tall. The north band is the 42 um
+height of a tag macro plus its keep-out and a few microns of rows, about 47 um,
+which leaves about 44 um for the south band.
 
 Scheduler port budget
 ---------------------
