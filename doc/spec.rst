@@ -151,15 +151,15 @@ X0 compares the cache location (set and way), not the flow, with two sources:
   read and has not yet retired.
 
 When both match, the W register is the newer write and is taken. These are the
-only bypass sources. A read five or more cycles behind a write to its location
-either sees the written word in the macro or finds the write still in the
-buffer.
+only bypass sources. An event issued four or more cycles after a write to its
+location either reads the written word from the macro or takes it from the
+write buffer, which cannot retire while reads of its bank pair go on.
 
 Bank pairs and write buffers
 ----------------------------
 
-Each bank pair is two ``fakeram_256x64`` macros side by side in data width
-(context bits 63:0 and 127:64) with one port. Reads at C have priority. A write
+Each bank pair is two ``fakeram_256x64`` macros that share an address, one for
+context bits 63:0 and one for bits 127:64, and has one port. Reads at C have priority. A write
 at W that meets a read goes to the bank pair's one-entry write buffer and
 retires in the next cycle without a read to that bank pair. The arbiter holds a
 candidate whose read would find its bank pair's write buffer full while another
@@ -277,7 +277,8 @@ interface*, section Rate arithmetic. In outline:
   debited. Granted bytes step the byte stage once the byte threshold is
   reached.
 - A CNP sets the target rate to the current rate, cuts the current rate by a
-  factor of (1 - alpha/2) and raises alpha by the gain 2^-k.
+  factor of (1 - alpha/2) and moves alpha to (1 - g)·alpha + g, with the gain
+  g = 2^-k.
 - A timer event decays alpha unless a CNP arrived since the last one, and every
   (``INCREASE_DIVIDE`` + 1)-th timer event steps the timer stage.
 - A stage step applies fast recovery, additive increase or hyper increase, with
@@ -333,8 +334,8 @@ its own domain and is then used synchronously, on assertion and on release,
 because the ASAP7 scan flops have no asynchronous reset. Stage 2 gives
 ``rst_early`` and stage 3 gives ``rst_logic``.
 
-Every ready output is cleared by ``rst_early`` and can be set only when both
-resets are released. A ready output therefore falls one edge before the logic
+Every ready output is cleared by ``rst_early`` and can be set only when
+``rst_early`` and ``rst_logic`` are both released. A ready output therefore falls one edge before the logic
 behind it enters reset and rises only after it has left reset, so no port
 accepts a transfer while the logic behind it is in reset. In ``scan_mode`` the
 synchronizers are bypassed and reset comes straight from the port.
@@ -508,7 +509,7 @@ these estimates:
 
    * - Register to port buffer
      - Output path
-     - Left of 356 ps
+     - Margin of the 356 ps
    * - 0 um
      - 108 ps
      - 248 ps
@@ -575,8 +576,9 @@ A single flow is limited by the same-location loop to one event per three
 cycles. With events issued in cycles 3k, its reads at C fall in cycles 3k+2 and
 its writes at W in cycles 3k+6, that is 2 and 0 modulo 3, so they never meet
 on the bank pair. Each timer event on the flow's set takes one of the flow's
-three-cycle slots, and there are four per sweep. At a sweep of P cycles the rate is 1000/3 - 4000/P events per kilocycle, which is
-333.25 at the reset interval (P = 49,152) against the required 333.
+three-cycle slots, and there are four per sweep. At a sweep of P cycles the
+rate is 1000/3 - 4000/P events per kilocycle, which is 333.25 at the reset
+interval (P = 49,152) against the required 333.
 
 The miss-queue depth does not change these figures, because hits do not use the
 miss queue.
