@@ -1,26 +1,13 @@
 module rp_rate_alpha (
-  input  logic [15:0] alpha,
+  input  logic [15:0] decayed,
   input  logic [3:0] shift,
-  input  logic cnp,
-  input  logic cnp_seen,
-  output logic [15:0] alpha_next
+  output logic [15:0] raised
 );
 
-  logic [15:0] decayed;
-  logic [16:0] raised;
+  logic [16:0] total;
 
-  assign decayed = alpha - (alpha >> shift);
-  assign raised = 17'(decayed) + (17'h10000 >> shift);
-
-  // raised never exceeds 65536
-  always_comb begin
-    if (cnp) begin
-      alpha_next = raised[16] ? 16'hffff : raised[15:0];
-    end else if (cnp_seen) begin
-      alpha_next = alpha;
-    end else begin
-      alpha_next = decayed;
-    end
-  end
+  // the sum reaches 65536 at most
+  assign total = 17'(decayed) + (17'h10000 >> shift);
+  assign raised = total[16] ? 16'hffff : total[15:0];
 
 endmodule

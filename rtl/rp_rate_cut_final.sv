@@ -5,7 +5,7 @@ module rp_rate_cut_final (
   output logic [18:0] rate
 );
 
-  // zero truncates the cut; 36'd65536 rounds it to nearest
+  // zero truncates the cut, and 36'd65536 would round it to nearest
   localparam logic [35:0] ROUNDING = 36'd0;
 
   logic [18:0] quotient;

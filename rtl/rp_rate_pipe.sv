@@ -35,7 +35,6 @@ module rp_rate_pipe
   logic [35:0] cut_carry;
   logic [16:0] packet_bits;
   logic [24:0] bucket_excess;
-  logic [15:0] alpha_next;
   logic byte_step;
   logic [16:0] bytes_next;
   logic [3:0] tstage_up;
@@ -44,6 +43,7 @@ module rp_rate_pipe
   logic [3:0] increase_tstage;
   logic [3:0] increase_bstage;
   logic [18:0] target_next;
+  logic [18:0] average;
 
   logic x2_valid;
   event_t x2_event;
@@ -58,19 +58,21 @@ module rp_rate_pipe
   logic [16:0] x2_packet_bits;
   logic x2_bucket_covers;
   logic [23:0] x2_bucket_left;
-  logic [15:0] x2_alpha;
+  logic [15:0] x2_alpha_decayed;
   logic x2_step;
   logic [16:0] x2_bytes;
   logic [3:0] x2_tstage;
   logic [3:0] x2_bstage;
   logic [3:0] x2_phase;
   logic [18:0] x2_target;
+  logic [18:0] x2_average;
 
   logic [23:0] credit_refilled;
   logic grant;
   logic [23:0] credit_debited;
   logic [18:0] rate_cut;
   logic [18:0] rate_increased;
+  logic [15:0] alpha_raised;
   context_t next_context;
 
   // operand register
@@ -109,14 +111,6 @@ module rp_rate_pipe
     .carry(cut_carry)
   );
 
-  rp_rate_alpha u_alpha (
-    .alpha(x1_context.alpha),
-    .shift(params.alpha_shift),
-    .cnp(x1_cnp),
-    .cnp_seen(x1_context.cnp_seen),
-    .alpha_next(alpha_next)
-  );
-
   // packet against a full bucket
   assign packet_bits = {x1_event.bytes, 3'b000};
   assign bucket_excess = 25'(params.bucket) - 25'(packet_bits);
@@ -140,13 +134,15 @@ module rp_rate_pipe
 
   rp_rate_target u_target (
     .target(x1_context.rt),
+    .rate(x1_context.rc),
     .timer_stage(increase_tstage),
     .byte_stage(increase_bstage),
     .recovery_stages(params.recovery_stages),
     .rate_ai(params.rate_ai),
     .rate_hai(params.rate_hai),
     .line_rate(params.line_rate),
-    .target_next(target_next)
+    .target_next(target_next),
+    .average(average)
   );
 
   // X1 register
@@ -171,13 +167,14 @@ module rp_rate_pipe
     x2_packet_bits <= packet_bits;
     x2_bucket_covers <= !bucket_excess[24];
     x2_bucket_left <= bucket_excess[23:0];
-    x2_alpha <= alpha_next;
+    x2_alpha_decayed <= x1_context.alpha - (x1_context.alpha >> params.alpha_shift);
     x2_step <= x1_timer ? phase_step : byte_step;
     x2_bytes <= bytes_next;
     x2_tstage <= phase_step ? tstage_up : x1_context.tstage;
     x2_bstage <= byte_step ? bstage_up : x1_context.bstage;
     x2_phase <= phase_step ? 4'd0 : x1_context.phase + 4'd1;
     x2_target <= x1_cnp ? x1_context.rc : target_next;
+    x2_average <= average;
   end
 
   // X2
@@ -200,14 +197,15 @@ module rp_rate_pipe
     .rate(rate_cut)
   );
 
-  rp_rate_average u_average (
-    .target(x2_target),
-    .rate(x2_context.rc),
-    .line_rate(params.line_rate),
-    .rate_next(rate_increased)
+  rp_rate_alpha u_alpha (
+    .decayed(x2_alpha_decayed),
+    .shift(params.alpha_shift),
+    .raised(alpha_raised)
   );
 
-  // new context; the grant selects between outcomes computed beside it
+  assign rate_increased = x2_average > params.line_rate ? params.line_rate : x2_average;
+
+  // new context, with the grant choosing between outcomes computed in parallel
   always_comb begin
     next_context = x2_context;
     case (x2_event.kind)
@@ -229,7 +227,7 @@ module rp_rate_pipe
         next_context.credit = credit_refilled;
         next_context.rt = x2_target;
         next_context.rc = rate_cut;
-        next_context.alpha = x2_alpha;
+        next_context.alpha = alpha_raised;
         next_context.bytes = '0;
         next_context.tstage = '0;
         next_context.bstage = '0;
@@ -239,7 +237,9 @@ module rp_rate_pipe
       EV_TIMER: begin
         next_context.last = x2_time;
         next_context.credit = credit_refilled;
-        next_context.alpha = x2_alpha;
+        if (!x2_context.cnp_seen) begin
+          next_context.alpha = x2_alpha_decayed;
+        end
         next_context.cnp_seen = 1'b0;
         next_context.phase = x2_phase;
         next_context.tstage = x2_tstage;
