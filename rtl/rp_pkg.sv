@@ -79,4 +79,18 @@ package rp_pkg;
     logic writebacks;
   } lane_counts_t;
 
+  // miss-queue entry numbers are this wide for every legal depth
+  localparam int MQ_INDEX_W = 5;
+
+  // one event between the arbiter and the C stage
+  typedef struct packed {
+    logic                  valid;
+    event_t                info;
+    logic [SET_W-1:0]      set;
+    logic [WAY_W-1:0]      way;
+    logic                  by_way;
+    logic                  replay;
+    logic [MQ_INDEX_W-1:0] entry;
+  } lane_slot_t;
+
 endpackage
