@@ -1,0 +1,234 @@
+module rp_arbiter
+  import rp_pkg::*;
+#(
+  parameter int MQ_DEPTH = 16,
+  parameter int CMU_DEPTH = 4
+) (
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               init_busy,
+  input  logic                               sch_valid,
+  input  logic [FLOW_W-1:0]                  sch_flow,
+  input  logic [PKT_W-1:0]                   sch_bytes,
+  input  logic [RSP_TAG_W-1:0]               sch_tag,
+  output logic                               sch_pop,
+  input  logic                               cnp_valid,
+  input  logic [FLOW_W-1:0]                  cnp_flow,
+  output logic                               cnp_pop,
+  input  logic                               timer_valid,
+  input  logic [SET_W-1:0]                   timer_set,
+  input  logic [WAY_W-1:0]                   timer_way,
+  input  logic                               timer_urgent,
+  output logic                               timer_pop,
+  input  logic                               replay_valid,
+  input  logic [MQ_INDEX_W-1:0]              replay_entry,
+  input  event_t                             replay_info,
+  output logic                               replay_grant,
+  input  logic                               install_valid,
+  input  logic [MQ_INDEX_W-1:0]              install_entry,
+  input  logic [FLOW_W-1:0]                  install_flow,
+  output logic                               install_grant,
+  input  logic [$clog2(MQ_DEPTH+1)-1:0]      mq_count,
+  input  logic [$clog2(CMU_DEPTH+1)-1:0]     cmu_count,
+  // the arbiter reads the flags and set of T and C, not their way or entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  lane_slot_t                         t_slot,
+  input  lane_slot_t                         c_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                               x0_valid,
+  input  logic [1:0]                         x0_bank,
+  input  logic                               x0_push,
+  input  logic                               x1_valid,
+  input  logic [1:0]                         x1_bank,
+  input  logic                               x2_valid,
+  input  logic [1:0]                         x2_bank,
+  input  logic                               w_valid,
+  input  logic [1:0]                         w_bank,
+  input  logic [3:0]                         buffer_valid,
+  output lane_slot_t                         a_slot
+);
+
+  typedef enum logic [2:0] {
+    PICK_NONE,
+    PICK_REPLAY,
+    PICK_INSTALL,
+    PICK_SCH,
+    PICK_CNP,
+    PICK_TIMER
+  } pick_t;
+
+  logic [2:0] new_events;
+  logic [2:0] pushers;
+  logic new_room;
+  logic cmu_room;
+  logic block;
+  logic sch_held;
+  logic cnp_held;
+  logic timer_held;
+  logic sch_ok;
+  logic cnp_ok;
+  logic timer_ok;
+  logic install_ok;
+  logic last_cnp;
+  pick_t pick;
+  logic [SET_W-1:0] pick_set;
+  logic [3:0] read_0;
+  logic [3:0] read_1;
+  logic [3:0] read_2;
+  logic [3:0] write_0;
+  logic [3:0] write_1;
+  logic [3:0] write_2;
+  logic [3:0] write_3;
+  logic [3:0] full_0;
+  logic [3:0] full_1;
+  logic [3:0] full_2;
+  logic [3:0] full_3;
+  logic [3:0] conflict;
+  logic grant;
+  lane_slot_t next_slot;
+
+  function automatic logic new_event(logic valid, logic replay, event_kind_t kind);
+    return valid && !replay && kind != EV_INSTALL;
+  endfunction
+
+  // an event that may queue a fetch or a write-back before it reaches X0
+  function automatic logic may_push(logic valid, logic replay, logic by_way);
+    return valid && !replay && !by_way;
+  endfunction
+
+  function automatic logic [3:0] bank(logic valid, logic [1:0] bank_pair);
+    return valid ? (4'b0001 << bank_pair) : 4'b0000;
+  endfunction
+
+  // room in the miss queue and the context memory request queue
+  assign new_events = 3'(new_event(a_slot.valid, a_slot.replay, a_slot.info.kind))
+                    + 3'(new_event(t_slot.valid, t_slot.replay, t_slot.info.kind))
+                    + 3'(new_event(c_slot.valid, c_slot.replay, c_slot.info.kind));
+  assign pushers = 3'(may_push(a_slot.valid, a_slot.replay, a_slot.by_way))
+                 + 3'(may_push(t_slot.valid, t_slot.replay, t_slot.by_way))
+                 + 3'(may_push(c_slot.valid, c_slot.replay, c_slot.by_way))
+                 + 3'(x0_push);
+  assign new_room = 32'(mq_count) + 32'(new_events) < MQ_DEPTH;
+  assign cmu_room = 32'(cmu_count) + 32'(pushers) < CMU_DEPTH;
+
+  // the tag port belongs to an install at C, so nothing enters A then
+  assign block = init_busy || (t_slot.valid && t_slot.info.kind == EV_INSTALL);
+
+  assign install_ok = install_valid && cmu_room;
+  // set hold: one and two cycles after an event of the same set
+  assign sch_held = (a_slot.valid && a_slot.set == sch_flow[SET_W-1:0]) || (t_slot.valid && t_slot.set == sch_flow[SET_W-1:0]);
+  assign cnp_held = (a_slot.valid && a_slot.set == cnp_flow[SET_W-1:0]) || (t_slot.valid && t_slot.set == cnp_flow[SET_W-1:0]);
+  assign timer_held = (a_slot.valid && a_slot.set == timer_set) || (t_slot.valid && t_slot.set == timer_set);
+
+  assign sch_ok = sch_valid && new_room && cmu_room && !sch_held;
+  assign cnp_ok = cnp_valid && new_room && cmu_room && !cnp_held;
+  assign timer_ok = timer_valid && new_room && cmu_room && !timer_held;
+
+  always_comb begin
+    if (replay_valid) begin
+      pick = PICK_REPLAY;
+    end else if (install_ok) begin
+      pick = PICK_INSTALL;
+    end else if (timer_ok && timer_urgent) begin
+      pick = PICK_TIMER;
+    end else if (sch_ok && cnp_ok) begin
+      pick = last_cnp ? PICK_SCH : PICK_CNP;
+    end else if (sch_ok) begin
+      pick = PICK_SCH;
+    end else if (cnp_ok) begin
+      pick = PICK_CNP;
+    end else if (timer_ok) begin
+      pick = PICK_TIMER;
+    end else begin
+      pick = PICK_NONE;
+    end
+  end
+
+  always_comb begin
+    case (pick)
+      PICK_REPLAY: pick_set = replay_info.flow[SET_W-1:0];
+      PICK_INSTALL: pick_set = install_flow[SET_W-1:0];
+      PICK_SCH: pick_set = sch_flow[SET_W-1:0];
+      PICK_CNP: pick_set = cnp_flow[SET_W-1:0];
+      default: pick_set = timer_set;
+    endcase
+  end
+
+  // write buffer state when the candidate reads at C, reads counted for every event
+  // in C, T and A, writes for every event in W, X2, X1 and X0
+  assign read_0 = bank(c_slot.valid, c_slot.set[1:0]);
+  assign read_1 = bank(t_slot.valid, t_slot.set[1:0]);
+  assign read_2 = bank(a_slot.valid, a_slot.set[1:0]);
+  assign write_0 = bank(w_valid, w_bank);
+  assign write_1 = bank(x2_valid, x2_bank);
+  assign write_2 = bank(x1_valid, x1_bank);
+  assign write_3 = bank(x0_valid, x0_bank);
+
+  assign full_0 = buffer_valid;
+  assign full_1 = (read_0 & write_0) | (full_0 & (read_0 | write_0));
+  assign full_2 = (read_1 & write_1) | (full_1 & (read_1 | write_1));
+  assign full_3 = (read_2 & write_2) | (full_2 & (read_2 | write_2));
+  assign conflict = full_3 & write_3;
+
+  // the chosen candidate waits on a bank conflict and nothing else issues
+  assign grant = pick != PICK_NONE && !block && !conflict[pick_set[1:0]];
+
+  assign replay_grant = grant && pick == PICK_REPLAY;
+  assign install_grant = grant && pick == PICK_INSTALL;
+  assign sch_pop = grant && pick == PICK_SCH;
+  assign cnp_pop = grant && pick == PICK_CNP;
+  assign timer_pop = grant && pick == PICK_TIMER;
+
+  always_comb begin
+    next_slot = '0;
+    next_slot.valid = 1'b1;
+    next_slot.set = pick_set;
+    case (pick)
+      PICK_REPLAY: begin
+        next_slot.info = replay_info;
+        next_slot.replay = 1'b1;
+        next_slot.entry = replay_entry;
+      end
+      PICK_INSTALL: begin
+        next_slot.info.kind = EV_INSTALL;
+        next_slot.info.flow = install_flow;
+        next_slot.entry = install_entry;
+      end
+      PICK_SCH: begin
+        next_slot.info.kind = EV_REQUEST;
+        next_slot.info.flow = sch_flow;
+        next_slot.info.bytes = sch_bytes;
+        next_slot.info.tag = sch_tag;
+      end
+      PICK_CNP: begin
+        next_slot.info.kind = EV_CNP;
+        next_slot.info.flow = cnp_flow;
+      end
+      default: begin
+        next_slot.info.kind = EV_TIMER;
+        next_slot.info.flow[SET_W-1:0] = timer_set;
+        next_slot.way = timer_way;
+        next_slot.by_way = 1'b1;
+      end
+    endcase
+  end
+
+  // the payload loads on a grant alone, and the valid bit takes reset after it
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      a_slot <= next_slot;
+    end
+    if (rst) begin
+      a_slot.valid <= 1'b0;
+      last_cnp <= 1'b0;
+    end else begin
+      a_slot.valid <= grant;
+      if (sch_pop) begin
+        last_cnp <= 1'b0;
+      end else if (cnp_pop) begin
+        last_cnp <= 1'b1;
+      end
+    end
+  end
+
+endmodule
