@@ -30,11 +30,12 @@ module rp_rate_pipe
   logic x1_cnp;
   logic x1_timer;
   logic [40:0] refill_sum;
-  logic [40:0] refill_carry;
   logic [35:0] cut_sum;
+  // column 0 is down to one bit before the last 3:2 level, so the two low carry bits are zero and not registered
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [40:0] refill_carry;
   logic [35:0] cut_carry;
-  logic [16:0] packet_bits;
-  logic [24:0] bucket_excess;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic byte_step;
   logic [16:0] bytes_next;
   logic [3:0] tstage_up;
@@ -43,7 +44,7 @@ module rp_rate_pipe
   logic [3:0] increase_tstage;
   logic [3:0] increase_bstage;
   logic [18:0] target_next;
-  logic [18:0] average;
+  logic [18:0] rate_next;
 
   logic x2_valid;
   event_t x2_event;
@@ -52,12 +53,9 @@ module rp_rate_pipe
   context_t x2_context;
   logic [19:0] x2_time;
   logic [40:0] x2_refill_sum;
-  logic [40:0] x2_refill_carry;
+  logic [40:2] x2_refill_carry;
   logic [35:0] x2_cut_sum;
-  logic [35:0] x2_cut_carry;
-  logic [16:0] x2_packet_bits;
-  logic x2_bucket_covers;
-  logic [23:0] x2_bucket_left;
+  logic [35:2] x2_cut_carry;
   logic [15:0] x2_alpha_decayed;
   logic x2_step;
   logic [16:0] x2_bytes;
@@ -65,13 +63,13 @@ module rp_rate_pipe
   logic [3:0] x2_bstage;
   logic [3:0] x2_phase;
   logic [18:0] x2_target;
-  logic [18:0] x2_average;
+  logic [18:0] x2_rate;
+  logic [3:0] x2_alpha_shift;
 
   logic [23:0] credit_refilled;
   logic grant;
   logic [23:0] credit_debited;
   logic [18:0] rate_cut;
-  logic [18:0] rate_increased;
   logic [15:0] alpha_raised;
   context_t next_context;
 
@@ -111,10 +109,6 @@ module rp_rate_pipe
     .carry(cut_carry)
   );
 
-  // packet against a full bucket
-  assign packet_bits = {x1_event.bytes, 3'b000};
-  assign bucket_excess = 25'(params.bucket) - 25'(packet_bits);
-
   rp_rate_bytes u_bytes (
     .count(x1_context.bytes),
     .packet(x1_event.bytes),
@@ -142,7 +136,7 @@ module rp_rate_pipe
     .rate_hai(params.rate_hai),
     .line_rate(params.line_rate),
     .target_next(target_next),
-    .average(average)
+    .rate_next(rate_next)
   );
 
   // X1 register
@@ -161,30 +155,26 @@ module rp_rate_pipe
     x2_context <= x1_context;
     x2_time <= now;
     x2_refill_sum <= refill_sum;
-    x2_refill_carry <= refill_carry;
+    x2_refill_carry <= refill_carry[40:2];
     x2_cut_sum <= cut_sum;
-    x2_cut_carry <= cut_carry;
-    x2_packet_bits <= packet_bits;
-    x2_bucket_covers <= !bucket_excess[24];
-    x2_bucket_left <= bucket_excess[23:0];
+    x2_cut_carry <= cut_carry[35:2];
     x2_alpha_decayed <= x1_context.alpha - (x1_context.alpha >> params.alpha_shift);
+    x2_alpha_shift <= params.alpha_shift;
     x2_step <= x1_timer ? phase_step : byte_step;
     x2_bytes <= bytes_next;
     x2_tstage <= phase_step ? tstage_up : x1_context.tstage;
     x2_bstage <= byte_step ? bstage_up : x1_context.bstage;
     x2_phase <= phase_step ? 4'd0 : x1_context.phase + 4'd1;
     x2_target <= x1_cnp ? x1_context.rc : target_next;
-    x2_average <= average;
+    x2_rate <= rate_next;
   end
 
   // X2
   rp_rate_refill_final u_refill_final (
     .sum(x2_refill_sum),
-    .carry(x2_refill_carry),
+    .carry({x2_refill_carry, 2'b00}),
     .bucket(params.bucket),
-    .bits(x2_packet_bits),
-    .bucket_covers(x2_bucket_covers),
-    .bucket_left(x2_bucket_left),
+    .bits({x2_event.bytes, 3'b000}),
     .credit(credit_refilled),
     .grant(grant),
     .credit_left(credit_debited)
@@ -192,18 +182,16 @@ module rp_rate_pipe
 
   rp_rate_cut_final u_cut_final (
     .sum(x2_cut_sum),
-    .carry(x2_cut_carry),
+    .carry({x2_cut_carry, 2'b00}),
     .rate_min(params.rate_min),
     .rate(rate_cut)
   );
 
   rp_rate_alpha u_alpha (
     .decayed(x2_alpha_decayed),
-    .shift(params.alpha_shift),
+    .shift(x2_alpha_shift),
     .raised(alpha_raised)
   );
-
-  assign rate_increased = x2_average > params.line_rate ? params.line_rate : x2_average;
 
   // new context, with the grant choosing between outcomes computed in parallel
   always_comb begin
@@ -218,7 +206,7 @@ module rp_rate_pipe
           next_context.bstage = x2_bstage;
           if (x2_step) begin
             next_context.rt = x2_target;
-            next_context.rc = rate_increased;
+            next_context.rc = x2_rate;
           end
         end
       end
@@ -245,7 +233,7 @@ module rp_rate_pipe
         next_context.tstage = x2_tstage;
         if (x2_step) begin
           next_context.rt = x2_target;
-          next_context.rc = rate_increased;
+          next_context.rc = x2_rate;
         end
       end
       default: begin

@@ -8,7 +8,7 @@ module rp_rate_target (
   input  logic [18:0] rate_hai,
   input  logic [18:0] line_rate,
   output logic [18:0] target_next,
-  output logic [18:0] average
+  output logic [18:0] rate_next
 );
 
   logic fast;
@@ -17,6 +17,7 @@ module rp_rate_target (
   logic [19:0] raised;
   logic clamp;
   logic [19:0] pair;
+  logic [18:0] average;
 
   // fast recovery, hyper or additive increase
   assign fast = timer_stage < recovery_stages && byte_stage < recovery_stages;
@@ -39,5 +40,6 @@ module rp_rate_target (
   // the average is summed beside the clamp, not after it
   assign pair = clamp ? 20'(line_rate) + 20'(rate) : 20'(target) + 20'(increment) + 20'(rate);
   assign average = 19'(pair >> 1);
+  assign rate_next = average > line_rate ? line_rate : average;
 
 endmodule
