@@ -135,11 +135,12 @@ module velella_rp #(
     .params        (params)
   );
 
-  // per-lane copies of parameters and time, placed beside each lane
-  params_t     lane0_params;
-  params_t     lane1_params;
-  logic [19:0] lane0_now;
-  logic [19:0] lane1_now;
+  // per-lane copies of parameters and time
+  // kept apart in synthesis, which would otherwise merge the equal copies, because each is placed beside its lane
+  (* keep *) params_t     lane0_params;
+  (* keep *) params_t     lane1_params;
+  (* keep *) logic [19:0] lane0_now;
+  (* keep *) logic [19:0] lane1_now;
 
   always_ff @(posedge clk) begin
     lane0_params <= params;
