@@ -28,57 +28,91 @@ module rp_cmu_if
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SPARE = DEPTH - 1;
+  localparam int POINTER_W = $clog2(SPARE);
 
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] entry_write;
-  logic [DEPTH-1:0][FLOW_W-1:0] entry_flow;
-  context_t [DEPTH-1:0] entry_data;
+  logic [SPARE-1:0] spare_write;
+  logic [SPARE-1:0][FLOW_W-1:0] spare_flow;
+  context_t [SPARE-1:0] spare_data;
+  logic spare_head_write;
+  logic [FLOW_W-1:0] spare_head_flow;
+  context_t spare_head_data;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0] spare_count;
   logic pop;
-  logic [COUNT_W-1:0] push_index;
+  logic head_free;
+  logic head_from_spare;
+  logic head_from_push;
+  logic spare_push;
   logic fill_take;
   logic fill_clk;
 
-  // request queue: entry 0 drives the port, the others move down on each transfer
+  // The head register drives the port and the rest wait in a ring. A push is always
+  // written into the ring, so the ready input only steers the head and the pointers.
   assign pop = cmu_req_valid && cmu_req_ready;
-  assign cmu_req_valid = occupied[0];
-  assign cmu_req_write = entry_write[0];
-  assign cmu_req_flow = entry_flow[0];
-  assign cmu_req_data = entry_data[0];
-
-  always_comb begin
-    count = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      count = count + COUNT_W'(occupied[k]);
-    end
-  end
-
-  assign push_index = count - COUNT_W'(pop);
+  assign head_free = !cmu_req_valid || cmu_req_ready;
+  assign head_from_spare = head_free && spare_count != '0;
+  assign head_from_push = head_free && spare_count == '0 && push_valid;
+  assign spare_push = push_valid && !head_from_push;
+  assign count = spare_count + COUNT_W'(cmu_req_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupied <= '0;
-      entry_write <= '0;
+      cmu_req_valid <= 1'b0;
+      cmu_req_write <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      spare_count <= '0;
     end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        if (push_valid && push_index == COUNT_W'(k)) begin
-          occupied[k] <= 1'b1;
-          entry_write[k] <= push_write;
-        end else if (pop) begin
-          occupied[k] <= (k < DEPTH - 1) ? occupied[(k+1)%DEPTH] : 1'b0;
-          entry_write[k] <= (k < DEPTH - 1) ? entry_write[(k+1)%DEPTH] : 1'b0;
-        end
+      if (head_from_spare) begin
+        cmu_req_valid <= 1'b1;
+        cmu_req_write <= spare_head_write;
+      end else if (head_from_push) begin
+        cmu_req_valid <= 1'b1;
+        cmu_req_write <= push_write;
+      end else if (pop) begin
+        cmu_req_valid <= 1'b0;
+      end
+      if (spare_push) begin
+        write_pointer <= (write_pointer == POINTER_W'(SPARE - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (head_from_spare) begin
+        read_pointer <= (read_pointer == POINTER_W'(SPARE - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      spare_count <= spare_count + COUNT_W'(spare_push) - COUNT_W'(head_from_spare);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_spare) begin
+      cmu_req_flow <= spare_head_flow;
+      cmu_req_data <= spare_head_data;
+    end else if (head_from_push) begin
+      cmu_req_flow <= push_flow;
+      cmu_req_data <= push_data;
+    end
+  end
+
+  always_comb begin
+    spare_head_write = 1'b0;
+    spare_head_flow = '0;
+    spare_head_data = '0;
+    for (int k = 0; k < SPARE; k++) begin
+      if (read_pointer == POINTER_W'(k)) begin
+        spare_head_write = spare_write[k];
+        spare_head_flow = spare_flow[k];
+        spare_head_data = spare_data[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (push_valid && push_index == COUNT_W'(k)) begin
-        entry_flow[k] <= push_flow;
-        entry_data[k] <= push_data;
-      end else if (pop && k < DEPTH - 1 && occupied[(k+1)%DEPTH]) begin
-        entry_flow[k] <= entry_flow[(k+1)%DEPTH];
-        entry_data[k] <= entry_data[(k+1)%DEPTH];
+    for (int k = 0; k < SPARE; k++) begin
+      if (push_valid && write_pointer == POINTER_W'(k)) begin
+        spare_write[k] <= push_write;
+        spare_flow[k] <= push_flow;
+        spare_data[k] <= push_data;
       end
     end
   end
@@ -115,6 +149,6 @@ module rp_cmu_if
     fill_data <= cmu_fill_data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (rst) !(push_valid && count == COUNT_W'(DEPTH) && !pop));
+  overflow: assert property (@(posedge clk) disable iff (rst) !(spare_push && !head_from_spare && spare_count == COUNT_W'(SPARE)));
 
 endmodule
