@@ -94,6 +94,8 @@ module rp_lane
   logic install_done;
   logic install_cancel;
   logic c_pass;
+  logic c_writeback;
+  logic c_push;
   logic [WAY_W-1:0] c_way_select;
 
   logic x0_valid;
@@ -204,12 +206,16 @@ module rp_lane
     .install_flow  (install_flow),
     .install_grant (install_grant),
     .mq_count      (mq_count),
+    .mq_alloc      (alloc_valid),
+    .mq_free       (c_replay),
     .cmu_count     (cmu_count),
+    .x0_push       (x0_push),
+    .c_push        (c_push),
     .t_slot        (t_slot),
     .c_slot        (c_slot),
+    .c_read        (c_pass),
     .x0_valid      (x0_valid),
     .x0_bank       (x0_set[1:0]),
-    .x0_push       (x0_push),
     .x1_valid      (x1_valid),
     .x1_bank       (x1_set[1:0]),
     .x2_valid      (x2_valid),
@@ -267,10 +273,6 @@ module rp_lane
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .hold_a_valid   (a_slot.valid),
-    .hold_a_set     (a_slot.set),
-    .hold_t_valid   (t_slot.valid),
-    .hold_t_set     (t_slot.set),
     .replay_valid   (replay_valid),
     .replay_entry   (replay_entry),
     .replay_info    (replay_info),
@@ -362,6 +364,9 @@ module rp_lane
   assign install_done = c_install && victim_found;
   assign install_cancel = c_install && !victim_found;
 
+  assign c_writeback = install_done && way_valid[victim_way];
+  assign c_push = miss || c_writeback;
+
   assign c_pass = (c_replay && hit)
                || (c_new && hit && !c_join)
                || (c_timer && timer_live && !c_join)
@@ -386,7 +391,7 @@ module rp_lane
     end else begin
       x0_valid <= c_pass;
       x0_fetch <= miss;
-      x0_writeback <= install_done && way_valid[victim_way];
+      x0_writeback <= c_writeback;
     end
     if (c_pass || miss) begin
       x0_info <= alloc_info;

@@ -6,10 +6,6 @@ module rp_miss_queue
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
-  input  logic                        hold_a_valid,
-  input  logic [SET_W-1:0]            hold_a_set,
-  input  logic                        hold_t_valid,
-  input  logic [SET_W-1:0]            hold_t_set,
   output logic                        replay_valid,
   output logic [MQ_INDEX_W-1:0]       replay_entry,
   output event_t                      replay_info,
@@ -62,9 +58,14 @@ module rp_miss_queue
   logic [PAIRS-1:0] age;
   logic [DEPTH-1:0][DEPTH-1:0] older;
 
-  logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] replay_candidate;
   logic [DEPTH-1:0] install_candidate;
+  logic replay_load;
+  logic install_load;
+  logic [MQ_INDEX_W-1:0] replay_next_entry;
+  event_t replay_next_info;
+  logic [MQ_INDEX_W-1:0] install_next_entry;
+  logic [FLOW_W-1:0] install_next_flow;
   logic [DEPTH-1:0] replay_beaten;
   logic [DEPTH-1:0] install_beaten;
   logic [DEPTH-1:0] replay_pick;
@@ -77,14 +78,16 @@ module rp_miss_queue
   logic [MQ_INDEX_W-1:0] alloc_entry;
   logic full;
 
-  // set hold and candidates
+  // The arbiter sees one registered candidate of each kind. It keeps it until it is
+  // granted, so the candidate on offer is left out of the next choice.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_candidate
-    logic [SET_W-1:0] set;
+    logic replay_offered;
+    logic install_offered;
 
-    assign set = info[i].flow[SET_W-1:0];
-    assign held[i] = (hold_a_valid && set == hold_a_set) || (hold_t_valid && set == hold_t_set);
-    assign replay_candidate[i] = valid[i] && ready[i] && !issued[i] && !held[i];
-    assign install_candidate[i] = valid[i] && filled[i] && !ready[i] && !issued[i] && !held[i];
+    assign replay_offered = replay_valid && replay_entry == MQ_INDEX_W'(i);
+    assign install_offered = install_valid && install_entry == MQ_INDEX_W'(i);
+    assign replay_candidate[i] = valid[i] && ready[i] && !issued[i] && !replay_offered;
+    assign install_candidate[i] = valid[i] && filled[i] && !ready[i] && !issued[i] && !install_offered;
   end
 
   // older[i][j]: entry i was allocated before entry j
@@ -118,24 +121,46 @@ module rp_miss_queue
   assign install_pick = install_candidate & ~install_beaten;
 
   always_comb begin
-    replay_entry = '0;
-    replay_info = '0;
-    install_entry = '0;
-    install_flow = '0;
+    replay_next_entry = '0;
+    replay_next_info = '0;
+    install_next_entry = '0;
+    install_next_flow = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (replay_pick[i]) begin
-        replay_entry = replay_entry | MQ_INDEX_W'(i);
-        replay_info = replay_info | info[i];
+        replay_next_entry = replay_next_entry | MQ_INDEX_W'(i);
+        replay_next_info = replay_next_info | info[i];
       end
       if (install_pick[i]) begin
-        install_entry = install_entry | MQ_INDEX_W'(i);
-        install_flow = install_flow | info[i].flow;
+        install_next_entry = install_next_entry | MQ_INDEX_W'(i);
+        install_next_flow = install_next_flow | info[i].flow;
       end
     end
   end
 
-  assign replay_valid = |replay_candidate;
-  assign install_valid = |install_candidate;
+  assign replay_load = !replay_valid || replay_grant;
+  assign install_load = !install_valid || install_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_valid <= 1'b0;
+      install_valid <= 1'b0;
+    end else begin
+      if (replay_load) begin
+        replay_valid <= |replay_candidate;
+      end
+      if (install_load) begin
+        install_valid <= |install_candidate;
+      end
+    end
+    if (replay_load) begin
+      replay_entry <= replay_next_entry;
+      replay_info <= replay_next_info;
+    end
+    if (install_load) begin
+      install_entry <= install_next_entry;
+      install_flow <= install_next_flow;
+    end
+  end
 
   // lookup for the event in T, used at C
   for (genvar i = 0; i < DEPTH; i++) begin : gen_lookup
@@ -212,7 +237,7 @@ module rp_miss_queue
           if (install_done && match[i]) begin
             ready[i] <= 1'b1;
           end
-          if ((replay_grant && replay_pick[i]) || (install_grant && install_pick[i])) begin
+          if ((replay_grant && replay_entry == MQ_INDEX_W'(i)) || (install_grant && install_entry == MQ_INDEX_W'(i))) begin
             issued[i] <= 1'b1;
           end else if ((install_done || install_cancel) && c_entry == MQ_INDEX_W'(i)) begin
             issued[i] <= 1'b0;
