@@ -105,6 +105,7 @@ module rp_lane
   logic [SET_W-1:0] x0_set;
   logic [WAY_W-1:0] x0_way;
   logic [TAG_W-1:0] x0_victim_tag;
+  logic fill_clk;
   context_t x0_fill;
   context_t x0_data;
   context_t x0_operand;
@@ -397,11 +398,22 @@ module rp_lane
       x0_info <= alloc_info;
       x0_set <= c_slot.set;
       x0_way <= c_way_select;
-      x0_victim_tag <= way_tag[victim_way];
     end
     if (install_done) begin
-      x0_fill <= c_fill_data;
+      x0_victim_tag <= way_tag[victim_way];
     end
+  end
+
+  // fill context of an install
+  rp_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (install_done),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    x0_fill <= c_fill_data;
   end
 
   rp_ctx_store u_ctx_store (

@@ -76,7 +76,6 @@ module rp_miss_queue
   logic [3:0] lookup_pinned;
   logic [DEPTH-1:0] fill_hit;
   logic [MQ_INDEX_W-1:0] alloc_entry;
-  logic full;
 
   // The arbiter sees one registered candidate of each kind. It keeps it until it is
   // granted, so the candidate on offer is left out of the next choice.
@@ -209,8 +208,6 @@ module rp_miss_queue
     end
   end
 
-  assign full = &valid;
-
   // entry state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,7 +311,7 @@ module rp_miss_queue
     end
   end
 
-  alloc_full: assert property (@(posedge clk) disable iff (rst) !(alloc_valid && full));
+  alloc_full: assert property (@(posedge clk) disable iff (rst) !(alloc_valid && &valid));
 
   fill_orphan: assert property (@(posedge clk) disable iff (rst) !(fill_valid && fill_hit == '0));
 
