@@ -122,9 +122,9 @@ module rp_arbiter
     return (a_valid && a_set == set) || (t_valid && t_set == set);
   endfunction
 
-  // Room in the miss queue and the request queue is worked out a cycle ahead, for
-  // either content of A, so that the counts need not reach the grant in one cycle.
-  // The request queue's transfer in this cycle is left out, which can only hold an event back.
+  // room in the miss queue and the request queue is worked out a cycle ahead for
+  // either content of A, so the counts stay off the grant path. the request queue's
+  // transfer in this cycle is left out, which can only hold an event back
   assign mq_sum = MQ_SUM_W'(mq_count) + MQ_SUM_W'(mq_alloc) - MQ_SUM_W'(mq_free)
                 + MQ_SUM_W'(new_event(a_slot.valid, a_slot.replay, a_slot.info.kind))
                 + MQ_SUM_W'(new_event(t_slot.valid, t_slot.replay, t_slot.info.kind));
@@ -132,9 +132,9 @@ module rp_arbiter
                  + CMU_SUM_W'(may_push(a_slot.valid, a_slot.replay, a_slot.by_way))
                  + CMU_SUM_W'(may_push(t_slot.valid, t_slot.replay, t_slot.by_way));
 
-  // Bank pairs a cycle ahead: reads at C (the events now passing C, in T and in A),
-  // writes at W (the events now in W, X2, X1, X0 and the one passing C). Only the read
-  // of the event that enters A now is open, so both outcomes are kept.
+  // write buffers a cycle ahead, with reads at C by the events now passing C, in T and
+  // in A, and writes at W by the events now in W, X2, X1, X0 and passing C. only the read
+  // of the event entering A now is open, so both outcomes are registered
   assign read_0 = bank(c_read, c_slot.set[1:0]);
   assign read_1 = bank(t_slot.valid, t_slot.set[1:0]);
   assign read_2 = bank(a_slot.valid, a_slot.set[1:0]);

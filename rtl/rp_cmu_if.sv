@@ -48,8 +48,8 @@ module rp_cmu_if
   logic fill_take;
   logic fill_clk;
 
-  // The head register drives the port and the rest wait in a ring. A push is always
-  // written into the ring, so the ready input only steers the head and the pointers.
+  // the head register drives the port and the rest wait in a ring. a push is always
+  // written into the ring, so the ready input steers only the head and the pointers
   assign pop = cmu_req_valid && cmu_req_ready;
   assign head_free = !cmu_req_valid || cmu_req_ready;
   assign head_from_spare = head_free && spare_count != '0;

@@ -45,8 +45,8 @@ module rp_ctx_store
     assign read_here = read_valid && read_set[1:0] == 2'(b);
     assign write_here = write_valid && write_set[1:0] == 2'(b);
 
-    // reads win the port; a write that meets one waits in the buffer, which
-    // then drains ahead of any newer write so that one location is written in order
+    // a write that loses the port to a read waits in the buffer, which drains ahead
+    // of any newer write, so one location is always written in order
     assign buffer_load = write_here && (read_here || buffer_valid[b]);
     assign memory_write = !read_here && (write_here || buffer_valid[b]);
     assign enable = read_here || memory_write;

@@ -77,8 +77,8 @@ module rp_miss_queue
   logic [DEPTH-1:0] fill_hit;
   logic [MQ_INDEX_W-1:0] alloc_entry;
 
-  // The arbiter sees one registered candidate of each kind. It keeps it until it is
-  // granted, so the candidate on offer is left out of the next choice.
+  // the arbiter sees one registered candidate of each kind and keeps it until it is
+  // granted, so the candidate on offer is left out of the next choice
   for (genvar i = 0; i < DEPTH; i++) begin : gen_candidate
     logic replay_offered;
     logic install_offered;
@@ -89,7 +89,7 @@ module rp_miss_queue
     assign install_candidate[i] = valid[i] && filled[i] && !ready[i] && !issued[i] && !install_offered;
   end
 
-  // older[i][j]: entry i was allocated before entry j
+  // older[i][j] is set when entry i was allocated before entry j
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j < DEPTH; j++) begin
