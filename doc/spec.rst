@@ -535,11 +535,13 @@ Clock insertion delay of the scheduler ports
 --------------------------------------------
 
 The clock insertion delay from the ``clk`` pin to the clock pins of the
-``sch`` port registers must be at most 250 ps at the slow corner. The
-scheduler's clock must arrive at the block's mean register arrival, so the
-integrator matches the scheduler's clock latency to this insertion delay. The
-project's own script reports the insertion delay of the ``sch`` registers after
-the clock tree is built and fails above 250 ps. The figure is in the run
+``sch`` port registers must be at most 250 ps at the slow corner, and each of
+their arrivals must lie within 56 ps (5% of the period) of the mean register
+arrival. The scheduler's clock must arrive at the block's mean register
+arrival, so the integrator matches the scheduler's clock latency to this
+insertion delay. The project's own clock report gives the insertion delay of
+the ``sch`` registers at the slow and fast corners after the clock tree is
+built, and fails when either bound is missed. The figures are in the run
 records.
 
 Throughput
