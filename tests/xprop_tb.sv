@@ -156,7 +156,7 @@ module velella_rp_xprop_tb;
   } fill_t;
 
   fill_t fills [2][$];
-  bit    cmu_ready_random = 1'b0;
+  bit    random_ready = 1'b0;
   int    fetches [2] = '{0, 0};
   int    writebacks [2] = '{0, 0};
   int    fills_sent [2] = '{0, 0};
@@ -351,7 +351,7 @@ module velella_rp_xprop_tb;
       logic        ready_next;
       valid_next = fills[lane].size() != 0 && fills[lane][0].due <= cycle;
       flow = valid_next ? fills[lane][0].flow : 'x;
-      ready_next = cmu_ready_random ? ($urandom_range(99) < 70) : 1'b1;
+      ready_next = random_ready ? ($urandom_range(99) < 70) : 1'b1;
       if (lane == 0) begin
         cmu0_req_ready = ready_next;
         cmu0_fill_valid = valid_next;
@@ -369,7 +369,7 @@ module velella_rp_xprop_tb;
     cfg_in_valid = cfg_words.size() != 0;
     cfg_in_data = cfg_in_valid ? cfg_words[0] : 'x;
     cfg_in_last = cfg_in_valid ? cfg_lasts[0] : 1'bx;
-    cfg_out_ready = cmu_ready_random ? ($urandom_range(99) < 80) : 1'b1;
+    cfg_out_ready = random_ready ? ($urandom_range(99) < 80) : 1'b1;
   end
 
   // sequence
@@ -423,14 +423,14 @@ module velella_rp_xprop_tb;
     cfg_write(16'h0018, 8'd1, 64'd8);
     cfg_read(16'h0000, 8'd2);
     traffic = 1'b1;
-    cmu_ready_random = 1'b1;
+    random_ready = 1'b1;
     wait_cycles(TRAFFIC_CYCLES / 2);
     cfg_write(16'h0010, 8'd3, 64'd3);
     cfg_read(16'h0100, 8'd4);
     cfg_read(16'h0114, 8'd5);
     wait_cycles(TRAFFIC_CYCLES / 2);
     traffic = 1'b0;
-    cmu_ready_random = 1'b0;
+    random_ready = 1'b0;
     wait_cycles(DRAIN_CYCLES);
 
     // summary
