@@ -1,0 +1,18 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+proc read_slow_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {name} {
+  read_db $::build_dir/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}

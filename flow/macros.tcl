@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# macros by lane and kind, in name order
+foreach lane {0 1} {
+  set context($lane) {}
+  set tag($lane) {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {![regexp {lane\D{0,2}([01])\D} [$inst getName] -> lane]} {
+    error "macro [$inst getName] belongs to no lane"
+  }
+  switch [$master getName] \
+    $context_master {lappend context($lane) $inst} \
+    $tag_master {lappend tag($lane) $inst} \
+    default {error "unexpected macro [$inst getName] ([$master getName])"}
+}
+foreach lane {0 1} {
+  if {[llength $context($lane)] != 8 || [llength $tag($lane)] != 2} {
+    error "lane $lane has [llength $context($lane)] context and [llength $tag($lane)] tag macros"
+  }
+  set context($lane) [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $context($lane)]
+  set tag($lane) [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $tag($lane)]
+}
+set context_master_db [[lindex $context(0) 0] getMaster]
+set context_width [expr {[$context_master_db getWidth] / double($dbu)}]
+set context_height [expr {[$context_master_db getHeight] / double($dbu)}]
+set tag_master_db [[lindex $tag(0) 0] getMaster]
+set tag_width [expr {[$tag_master_db getWidth] / double($dbu)}]
+set tag_height [expr {[$tag_master_db getHeight] / double($dbu)}]
+
+# Macro origins sit on the row and M4 track grid in y (2.16 um) so that the pins meet tracks,
+# and on the site and M1 grid in x (0.108 um).
+set grid_x 0.108
+set grid_y 2.16
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# columns across a lane, west to east: two facing pairs around their channels
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set tapped_gap [expr {$tapped_row_width + 2 * $macro_halo_x + 2 * $grid_x}]
+set lane_width [expr {$core_width / 2}]
+set spare [expr {$lane_width - 4 * $context_width - 2 * $channel_width}]
+
+# The lanes' inner columns abut at the centre line unless both that gap and the pair gap can hold tapped rows.
+if {$spare >= 2 * $tapped_gap} {
+  set centre_half_gap [expr {$tapped_gap / 2}]
+} else {
+  set centre_half_gap 0.0
+}
+set pair_gap [expr {$spare - $centre_half_gap}]
+
+# On a narrow core the channels give up width first, as long as their rows still get taps.
+if {$pair_gap < $tapped_gap} {
+  set pair_gap $tapped_gap
+  set channel_width [expr {($lane_width - 4 * $context_width - $pair_gap) / 2}]
+  if {$channel_width < $tapped_gap} {
+    error [format "core is %.2f um wide, too narrow for the context columns" $core_width]
+  }
+}
+set column_x [list 0.0 \
+  [expr {$context_width + $channel_width}] \
+  [expr {2 * $context_width + $channel_width + $pair_gap}] \
+  [expr {3 * $context_width + 2 * $channel_width + $pair_gap}]]
+set column_orient {MY R0 MY R0}
+
+# bands: tags against the north edge, context columns below them
+set tag_y [snap_down [expr {$core_height - $tag_height - $macro_halo_y - $row_height}] $grid_y]
+set column_y [snap_down [expr {$tag_y - $tag_band_gap - 2 * $context_height}] $grid_y]
+
+# Lane 1 is the mirror image of lane 0, with every orientation flipped, so all pins still face a channel.
+proc place_mirrored {inst lane x y orient width} {
+  global core_x core_y core_width grid_x
+  if {$lane == 1} {
+    set x [expr {$core_width - $x - $width}]
+    set orient [dict get {R0 MY MY R0} $orient]
+  }
+  set x [expr {min([snap_down $x $grid_x], [snap_down [expr {$core_width - $width}] $grid_x])}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+foreach lane {0 1} {
+  foreach column {0 1 2 3} {
+    foreach level {0 1} {
+      set inst [lindex $context($lane) [expr {2 * $column + $level}]]
+      place_mirrored $inst $lane [lindex $column_x $column] [expr {$column_y + $level * $context_height}] \
+        [lindex $column_orient $column] $context_width
+    }
+  }
+
+  # tag macros flank the pair gap above the inner columns, pins facing the gap
+  set gap_west [expr {[lindex $column_x 1] + $context_width}]
+  set gap_east [lindex $column_x 2]
+  place_mirrored [lindex $tag($lane) 0] $lane [expr {$gap_west - $tag_width}] $tag_y MY $tag_width
+  place_mirrored [lindex $tag($lane) 1] $lane $gap_east $tag_y R0 $tag_width
+}
+
+puts [format "macros: columns at %s um, channels %.2f um, pair gap %.2f um, centre gap %.2f um" \
+  [join [lmap x $column_x {format %.2f $x}] " "] $channel_width $pair_gap [expr {2 * $centre_half_gap}]]
+puts [format "macros: south band %.2f um, middle band %.2f um, north band %.2f um" \
+  $column_y [expr {2 * $context_height}] [expr {$core_height - $column_y - 2 * $context_height}]]
+
+# The lane's copies of the parameters and of the time sit on its spine, in the pair gap halfway down the
+# middle band. Left free, the placer pulled lane 0's copies toward the configuration unit at the east edge
+# and its sweeper with them.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+foreach lane {0 1} {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match lane${lane}_params* [$inst getName]] || [string match lane${lane}_now* [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no parameter or time copies found for lane $lane"
+  }
+  set side [expr {sqrt($area / $copy_density)}]
+  set spine_x [expr {[lindex $column_x 1] + $context_width + $pair_gap / 2}]
+  if {$lane == 1} {
+    set spine_x [expr {$core_width - $spine_x}]
+  }
+  set spine_y [expr {$column_y + $context_height}]
+  set x_low [expr {$core_x + [snap [expr {$spine_x - $side / 2}] $site_width]}]
+  set y_low [expr {$core_y + [snap [expr {$spine_y - $side / 2}] $row_height]}]
+  set x_high [expr {$x_low + [snap $side $site_width]}]
+  set y_high [expr {$y_low + [snap $side $row_height]}]
+  set region [odb::dbRegion_create $block lane${lane}_copies]
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region lane${lane}_copies]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "macros: lane %d copies, %d registers in (%.2f %.2f) to (%.2f %.2f) um" \
+    $lane [llength $members] $x_low $y_low $x_high $y_high]
+}
+
+# rows cut around the macros with their keep-out, then taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+save_stage 2_macros

@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+open_stage 4_pdn
+
+read_slow_libraries
+read_sdc $::env(PD_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# first placement, then scan chains by location
+global_placement -timing_driven -density $place_density
+stitch_scan_chains $build_dir/scan_chains.tsv clk tb_clk $scan_core_chains $scan_west_chains {rst_n tb_rst_n}
+
+# port buffers, electrical repair, legal placement
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 5_place
+
+# reports at the slow corner with placement parasitics
+estimate_parasitics -placement
+set report $build_dir/5_place.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 100 -format end >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+
+# margins kept for the engineering changes: the rate cut's last stage and the arbiter's grant
+set eco_report $build_dir/5_place_eco.rpt
+report_checks -path_delay max -from [get_cells {u_lane*.u_rate_pipe.x2_cut_*}] -group_path_count 4 -format end > $eco_report
+report_checks -path_delay max -to [get_cells {u_lane*.u_arbiter.a_slot* u_lane*.u_arbiter.last_cnp*}] -group_path_count 4 -format end >> $eco_report
+report_checks -path_delay max -from [get_cells {u_lane*.u_rate_pipe.x2_cut_*}] -fields {cap fanout} -digits 1 >> $eco_report
+report_checks -path_delay max -to [get_cells {u_lane*.u_arbiter.a_slot* u_lane*.u_arbiter.last_cnp*}] -fields {cap fanout} -digits 1 >> $eco_report
+report_scan_enable
+
+# congestion from a trial global route, not kept
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/5_place_congestion.rpt
+
+# An untimed endpoint, unclocked register or loop stops the flow once the reports are written.
+set setup_report $build_dir/5_place_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
+set file [open $setup_report]
+set findings [string trim [read $file]]
+close $file
+if {$findings ne ""} {
+  error "constraints leave gaps, see $setup_report"
+}

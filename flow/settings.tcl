@@ -1,0 +1,54 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(PD_BUILD)
+set thread_count 4
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_256x34.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz
+                 SIMPLE_@_SS_nldm_211120.lib.gz SEQ_@_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $vt] $group]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_256x34.lib
+
+# floorplan
+set core_utilization 0.46
+set core_aspect 1.5
+set core_margin 2.16
+set site_name asap7sc7p5t
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# macros
+set context_master fakeram_256x64
+set tag_master fakeram7_256x34
+set channel_width 20.0
+set tapped_row_width 14.0
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set tag_band_gap 4.32
+set copy_density 0.4
+
+# pins
+set edge_pin_pitch 0.384
+set north_pin_pitch 0.432
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+
+# placement
+set place_density 0.65
+
+# scan
+set scan_chain_count 16
+set scan_core_chains 15
+set scan_west_chains 8
