@@ -1,0 +1,44 @@
+include = "signoff/velella_rp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/velella_rp.v"
+def = "build/pd/final.def"
+gds = "build/pd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.toggle"]
+reason = "the timebase toggle flips once a microsecond and enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tb_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins and enter three-flop synchronizers in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tb_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes both resets straight from their pins, and the tester drives them in step with the shift clock"
