@@ -125,6 +125,53 @@ place_pin_row [concat tb_clk tb_rst_n $east_scan] east \
 place_pin_row [ports cfg_in_valid cfg_in_last cfg_in_ready cfg_in_data* cfg_out_valid cfg_out_last cfg_out_ready cfg_out_data*] east \
   [expr {$band_low - $lane_margin}] [expr {$core_low + $lane_margin}] $edge_pin_pitch
 
+# The scheduler's output registers are held in a strip under their lane's pins, because their only load is
+# the port and the placer would leave them anywhere between the W stage and the north edge.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+foreach lane {0 1} {
+  set registers {}
+  set west $die_width
+  set east 0.0
+  foreach bterm [$block getBTerms] {
+    if {![string match sch${lane}_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set west [expr {min($west, [$box xMin] / double($dbu))}]
+    set east [expr {max($east, [$box xMax] / double($dbu))}]
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "[$bterm getName] has no driver"
+      }
+      if {[regexp {^SDF} [[$driver getMaster] getName]]} {
+        lappend registers $driver
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        error "[$bterm getName] is driven by [$driver getName], not by a register"
+      }
+      set net [[$driver getFirstInput] getNet]
+    }
+  }
+  set region [odb::dbRegion_create $block lane${lane}_scheduler_outputs]
+  set depth [expr {4 * $row_height}]
+  odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round(($core_high - $depth) * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($core_high * $dbu)}]
+  set group [odb::dbGroup_create $region lane${lane}_scheduler_outputs]
+  foreach register [lsort -unique $registers] {
+    $group addInst $register
+  }
+  puts [format "pins: lane %d scheduler outputs, %d registers from %.2f to %.2f um" \
+    $lane [llength [lsort -unique $registers]] $west $east]
+}
+
 # every signal port placed
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -91,6 +91,15 @@ and macros. The netlist column gives its standard-cell area with scan flops, whi
      - 0
      - not run
      - 21,686
+   * - 04 scheduler outputs in a strip at the north edge
+     - 8,380
+     - placement
+     - -24.3
+     - -376
+     - 26.0
+     - 0
+     - not run
+     - 21,671
 
 Records
 -------
@@ -101,3 +110,4 @@ Records
    01_centre_gap
    02_density
    03_copy_anchor
+   04_scheduler_outputs

@@ -19,6 +19,7 @@ CHAINS = 16
 CORE_CHAINS = 15
 WEST_CHAINS = range(0, 8)
 CENTRE_PINS = {"clk", "rst_n"}
+SCHEDULER_REACH = 20.0
 CENTRE_REACH = 10.0
 SYNC_FIRST_STAGE = re.compile(r"(reset|sync)\.stage\[0\]")
 
@@ -289,6 +290,59 @@ def check_pins(design):
             fail("pin side", f"{name} is {location[0] - centre:.1f} um from the north centre")
 
 
+OUTPUT_PINS = {"Y", "QN", "CON", "SN", "GCLK"}
+
+
+def check_scheduler_registers(design):
+    """The scheduler's port registers lie within reach of the north edge, so that its budget holds.
+
+    An output comes from its register through buffers alone. An input reaches its nearest register through
+    at most four gates (the queue's skid select, or the handshake and count logic for the valid).
+    """
+    pins_of = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            if inst != "PIN":
+                pins_of.setdefault(inst, {})[pin] = net
+    top = design["die"][3]
+    worst = 0.0
+    for net, terminals in design["nets"].items():
+        ports = [pin for inst, pin in terminals if inst == "PIN" and re.match(r"sch[01]_", pin)]
+        if not ports:
+            continue
+        output = ports[0].endswith("_ready") or "_rsp_" in ports[0]
+        pending = [(net, 0)]
+        seen = set()
+        registers = []
+        while pending:
+            current, gates = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                if inst == "PIN" or (pin in OUTPUT_PINS) != output:
+                    continue
+                master = design["components"].get(inst, ("", None))[0]
+                if master.startswith("SDF"):
+                    registers.append(inst)
+                    continue
+                buffer = re.match(r"(BUF|INV|HB)", master) is not None
+                if output and buffer:
+                    pending.append((pins_of[inst].get("A"), gates))
+                elif not output and (buffer or gates < 4):
+                    for other_pin, other in pins_of.get(inst, {}).items():
+                        if other_pin in OUTPUT_PINS:
+                            pending.append((other, gates + (0 if buffer else 1)))
+        if not registers:
+            fail("scheduler", f"{ports[0]} reaches no register within the allowed logic")
+            continue
+        distance, inst = min((top - design["components"][inst][1][1], inst) for inst in registers)
+        worst = max(worst, distance)
+        if distance > SCHEDULER_REACH:
+            fail("scheduler", f"{inst} at port {ports[0]} is {distance:.1f} um from the north edge")
+    print(f"scheduler port registers within {worst:.1f} um of the north edge")
+
+
 def check_layers(design):
     for layer in design["tracks"] | design["special_layers"]:
         if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_LAYER):
@@ -394,6 +448,7 @@ def main():
     check_outline(placed)
     check_macros(placed, sizes, settings)
     check_pins(placed)
+    check_scheduler_registers(placed)
     check_layers(placed)
     check_chains(placed, options.chains)
 
