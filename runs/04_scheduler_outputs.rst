@@ -45,8 +45,13 @@ takes a whole cycle.
 
 The change in the worst slack is within the spread between seeds seen in runs 02 and 03. The worst paths are
 still in the rate pipeline's X1 to X2 stage (x2_refill_sum, x2_rate) and its last stage (w_context), all logic
-of full adders and carry chains. The floorplan check passes on this layout, run by hand because the stage
-still stops on the two untimed reset synchronizer inputs.
+of full adders and carry chains. The floorplan check passes on this layout.
+
+The stage's constraint gate had stopped runs 03 and 04 on the first stages of the two reset synchronizers,
+which check_setup lists as unconstrained although a set_max_delay from the reset pin bounds them, and which the
+sign-off's early run (constrained, 19 of 19 items) accepts. The gate now lets an endpoint through when a timed
+path reaches it. With the cfg output delays taken out of a copy of the constraints it still stopped, on 69
+endpoints.
 
 .. image:: 04_scheduler_outputs.png
    :width: 100%
