@@ -31,7 +31,11 @@ read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # instantiated clock gates stay even where their enable is constant
-set_dont_touch [get_cells -hierarchical u_icg]
+if {$::env(SYNTH_UNITS)} {
+  set_dont_touch [get_cells -hierarchical u_icg]
+} else {
+  set_dont_touch [get_cells *.u_icg]
+}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
@@ -41,3 +45,20 @@ report_checks -path_count 50 -format end > $out_dir/endpoints.txt
 report_checks -path_count 10 > $out_dir/paths.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 write_netlist -flat -paths $out_dir/$::env(SYNTH_TOP).v
+
+# figures for the run records
+set figures [dict create]
+set results [open $out_dir/results.txt]
+foreach line [split [read $results] \n] {
+  if {[regexp {^(cells|registers|area|worst slack) (-?[0-9.]+)$} $line -> name value]} {
+    dict set figures [string map {" " _} $name] $value
+  }
+}
+close $results
+set estimate [open $out_dir/estimate.txt]
+set slacks [regexp -all -inline {slack (-?[0-9.]+)} [read $estimate]]
+close $estimate
+dict set figures estimated_slack [tcl::mathfunc::min {*}[lmap {match value} $slacks {set value}]]
+set json [open $out_dir/figures.json w]
+puts $json "{[join [lmap {name value} $figures {format {"%s": %s} $name $value}] {, }]}"
+close $json

@@ -41,7 +41,7 @@ $(SYNTH_DIR)/units/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	$(call run_synthesis,$(SYNTH_DIR)/units,1)
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/units/$(TOP).v $(SYNTH_NETLIST)
-	python3 scripts/cell_count.py --json $(SYNTH_DIR)/cells_by_unit.json --same-total $(SYNTH_NETLIST) $< > $@
+	python3 scripts/cell_count.py --json $(SYNTH_DIR)/cells_by_unit.json --compare $(SYNTH_NETLIST) $< > $@
 	cat $@
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
