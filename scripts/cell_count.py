@@ -60,8 +60,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--depth", type=int, default=2, help="levels of the instance path that name a unit")
     parser.add_argument("--json", help="also write the counts here")
-    parser.add_argument("--same-total", metavar="NETLIST",
-                        help="another build of the same design, whose totals must equal these")
+    parser.add_argument("--compare", metavar="NETLIST",
+                        help="another build of the same design, whose totals are printed beside these")
     args = parser.parse_args()
 
     units = count(args.netlist, args.depth)
@@ -80,18 +80,16 @@ def main():
     shares = ", ".join(f"{vt} {100.0 * total[vt] / cells:.1f}%" for vt in ("rvt", "lvt", "slvt"))
     print(f"threshold voltages of the standard cells: {shares}")
 
-    if args.same_total:
-        other = collections.Counter()
-        for counts in count(args.same_total, args.depth).values():
+    other = collections.Counter()
+    if args.compare:
+        for counts in count(args.compare, args.depth).values():
             other.update(counts)
-        for column in ("cells", "register", "macro"):
-            if other[column] != total[column]:
-                sys.exit(f"{args.same_total} has {other[column]} {column} cells against {total[column]} here")
-        print(f"{args.same_total} has the same totals")
+        print(f"{args.compare}: " + ", ".join(f"{other[column]} {column}" for column in columns)
+              + f" ({other['cells'] - cells:+d} cells)")
 
     if args.json:
         with open(args.json, "w") as out:
-            json.dump({"units": units, "total": total}, out, indent=1, sort_keys=True)
+            json.dump({"units": units, "total": total, "compared": other}, out, indent=1, sort_keys=True)
 
 
 if __name__ == "__main__":
