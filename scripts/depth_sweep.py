@@ -59,6 +59,11 @@ def main():
     chosen_cells = results[chosen][1]["compared"]["cells"]
     grouped_cells = results[chosen][1]["total"]["cells"]
 
+    low, high = min(results), max(results)
+    span = 2 * (high - low)
+    per_entry = (results[high][1]["compared"]["cells"] - results[low][1]["compared"]["cells"]) / span
+    registers_per_entry = (results[high][1]["compared"]["register"] - results[low][1]["compared"]["register"]) / span
+
     units = results[chosen][1]["units"]
     unit_rows = []
     for unit in UNIT_ORDER:
@@ -83,7 +88,9 @@ expects and once with ideal clocks and wires by fan-out alone, so both are only 
 {table(["depth", "cells", "registers", "area (um2)", "miss queue, one lane", "SLVT (%)", "estimated slack (ps)",
         "slack, ideal clocks (ps)"], rows)}
 
-The depth nearest the planned 50,000 cells is {chosen}, with {chosen_cells} cells.
+Each miss-queue entry costs about {per_entry:.0f} cells in each lane, {registers_per_entry:.0f} of them registers
+that hold the entry's event and its fill context. The depth nearest the planned 50,000 cells is {chosen},
+with {chosen_cells} cells.
 {"No depth from 8 to 32 comes within 10% of 50,000." if far else ""}
 
 Cells by unit at depth {chosen}
