@@ -208,7 +208,7 @@ Open items
 
 These figures are not yet closed and are filled in from the run records:
 
-- the cell count, the chosen ``MQ_DEPTH`` and the frozen outline,
+- the frozen outline, from the netlist at RTL freeze,
 - the insertion delay of the ``sch`` port registers at each corner,
 - setup and hold slack in both modes, and the 60 ps reserve for the first ECO,
 - the chain lengths and polarities,

@@ -369,9 +369,9 @@ Test
 ====
 
 Every flop is a scan flop. There are 16 chains, stitched after placement by
-location. Chains 0 to 14 are on ``clk`` and balanced in length (about 800 flops
-each for an estimated 12,000 flops). Chain 15 holds the ``tb_clk`` domain,
-about 15 flops, because chains that never mix clocks cannot be balanced across
+location. Chains 0 to 14 are on ``clk`` and balanced in length, about 890
+flops each at ``MQ_DEPTH`` = 16. Chain 15 holds the ``tb_clk`` domain, 14
+flops, because chains that never mix clocks cannot be balanced across
 two domains of such different size. No chain ends on the first stage of a
 synchronizer. Chains 0 to 7 enter and leave on the west edge and chains 8 to
 15 on the east edge, next to the timebase.
@@ -478,9 +478,10 @@ A ``fakeram_256x64`` is 16.72 by 42.0 um (702.24 um2) and a
 four tag macros take 11,235.8 + 1,500.2 = 12,736 um2.
 
 At 46% utilization the core area is (S + 12,736 um2) / 0.46 for a standard-cell
-area S. The planned core of about 262 by 175 um (45,850 um2) corresponds to
-S = 8,350 um2, or 0.17 um2 per cell at 50,000 cells. S is replaced by the
-synthesized figure (see the run records).
+area S. The plan's core of about 262 by 175 um (45,850 um2) corresponds to
+S = 8,350 um2, or 0.17 um2 per cell at 50,000 cells. The synthesized netlists
+so far have about 8,380 um2 of cells with scan flops, which gives a core of
+262.3 by 175.0 um (see the run records).
 
 A lane's half is 131 um wide. Its four columns take 4 x 16.72 = 66.9 um and its
 two channels 40 um, which leaves 24 um for the gap between the column pairs
@@ -596,11 +597,29 @@ from W to OUT or from IN to A.
 Cell count and miss-queue depth
 -------------------------------
 
-The block is estimated at about 50,000 cells, of which about 12,000 are ``clk``
-flops. Each miss-queue entry holds an event and a 128-bit fill context, so the
-miss queue is the largest single consumer of flops. ``MQ_DEPTH`` (default 16,
-legal 8 to 32) is chosen from the cell count of trial synthesis. The chosen
-depth is pending (see the run records).
+The plan estimated about 50,000 cells. Each miss-queue entry holds an event and
+a 128-bit fill context, so the miss queue is the largest single consumer of
+cells. ``MQ_DEPTH`` (legal 8 to 32) is chosen from the cell count of trial
+synthesis at each depth, recorded in the run record *Cell count by miss-queue
+depth*. An entry costs about 611 cells in each lane, and the depth nearest the
+planned size is 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``MQ_DEPTH``
+     - Cells
+     - Registers
+   * - 8
+     - 38,742
+     - 10,178
+   * - 16 (chosen)
+     - 47,465
+     - 13,324
+   * - 32
+     - 68,088
+     - 19,998
 
 Engineering changes
 ===================
