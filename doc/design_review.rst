@@ -59,7 +59,7 @@ First review
        which could later install stale state with two fetches outstanding.
      - The CMU shares the core reset and sends no fill for a request accepted
        before it.
-     - ``core_reset``
+     - ``core_reset``, ``model_cases`` (MC-L7)
    * - DR-6
      - serious
      - ``rst_n`` fell between edges. The ready flops, which have no
@@ -137,7 +137,7 @@ and resets.
        victim, so the flow was evicted before its events replayed.
      - A way whose flow has entries in the miss queue is not a victim, and
        replays go ahead of installs.
-     - ``miss``, protocol models
+     - ``miss``, ``model_cases`` (MC-L1, MC-P1), protocol models
    * - R2-2
      - serious
      - A fill arrived and waited for its install. A miss of the same flow in
@@ -145,7 +145,7 @@ and resets.
        the flow returned.
      - A fetch is outstanding until its install has written the tag, and an
        event that joins the miss queue never fetches.
-     - ``miss``, protocol models
+     - ``miss``, ``model_cases`` (MC-L2, MC-P2), protocol models
    * - R2-3
      - serious
      - A timebase reset returned the Gray count to 0 in one step, and the core
@@ -172,3 +172,38 @@ and resets.
        abandons its outstanding tags and the sender restarts at a packet
        boundary.
      - ``core_reset``
+
+Protocol models
+===============
+
+The model checking of the miss and replay protocol, described in *Protocol
+models*, found one fault in the decided rules and settled one rule that they
+left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 40 30 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - serious
+     - An install that evicts a valid flow queues its write-back at X0 in the
+       same cycle as a miss in another set queues its fetch at C. The room
+       rule counted only fetches for a new event and only the queue for an
+       install, so both passed the arbiter with one free slot and a request
+       was lost.
+     - A new event or an install issues only while the CMU request queue has
+       room for every request that events past A can still queue, and one
+       more.
+     - ``model_cases`` (MC-P9), pipeline model
+   * - M-2
+     - serious
+     - A write with no read on its bank pair went straight to the bank while
+       the write buffer held an older write of the same context. A later
+       event of that context then took the older entry from the buffer.
+     - A full buffer retires first and the new write takes its place.
+     - ``model_cases`` (MC-P11), pipeline model

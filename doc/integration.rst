@@ -122,9 +122,10 @@ The neighbours on ``rst_n`` have these duties at a core reset:
    * - Receive parser
      - None. CNPs accepted just before the reset may be lost.
    * - Context memory unit
-     - Is reset by ``rst_n``, drops every request that it accepted before the
-       reset and sends no fill for it. Contexts cached in the block and not
-       written back are lost.
+     - Is reset by ``rst_n`` and drops every request that it accepted before
+       the reset. It sends no fill for those fetches and does not store those
+       write-backs. Contexts cached in the block and not written back are
+       lost.
    * - Management endpoint
      - Abandons a partial request packet and restarts at a packet boundary,
        and discards a response packet that the reset cut short. Parameters

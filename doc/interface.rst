@@ -596,8 +596,8 @@ Where requests meet
      - The value is taken at some cycle between the request and the response
        (the order is free).
    * - A core reset with requests accepted
-     - See Resets below. Requests, CNPs and fetches accepted before the reset
-       are lost.
+     - See Resets below. Requests, CNPs, fetches and write-backs accepted
+       before the reset are lost.
    * - A timebase reset alone
      - Lane time stops. It advances by at most one microsecond when the reset
        is asserted, and does not move back.
@@ -633,7 +633,9 @@ accepted.
        accepted before E may be lost.
    * - ``cmuN_req``
      - Valid is low from E. The CMU, reset by ``rst_n``, drops every request
-       that it accepted before the reset and sends no fill for it.
+       that it accepted before the reset. It sends no fill for those fetches
+       and does not store those write-backs, so each context returns to its
+       last stored state.
    * - ``cmuN_fill``
      - Ready is low from the edge before E until the tag sweep ends.
    * - ``cfg_in``

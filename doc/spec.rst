@@ -159,11 +159,24 @@ Bank pairs and write buffers
 ----------------------------
 
 Each bank pair is two ``fakeram_256x64`` macros that share an address, one for
-context bits 63:0 and one for bits 127:64, and has one port. Reads at C have priority. A write
-at W that meets a read goes to the bank pair's one-entry write buffer and
-retires in the next cycle without a read to that bank pair. The arbiter holds a
-candidate whose read would find its bank pair's write buffer full while another
-write to that bank pair arrives, because neither write could then be placed.
+context bits 63:0 and one for bits 127:64, and has one port. Reads at C have
+priority, and each bank pair has a one-entry write buffer. A write at W is
+placed as follows:
+
+- with no read on the bank pair and the buffer empty, it goes to the bank pair,
+- with a read on the bank pair, it goes to the buffer,
+- with no read on the bank pair and the buffer full, the buffer retires to the
+  bank pair and the new write takes its place in the buffer.
+
+A full buffer with no write arriving retires in the first cycle without a read
+to its bank pair. The new write must not go straight to the bank pair past a
+full buffer, because a later read of that context would then take the older
+entry from the buffer, and the entry would later overwrite the bank.
+
+A candidate whose read would find its bank pair's buffer full while another
+write to that bank pair arrives is held, because neither write could then be
+placed. The arbiter predicts the buffer two cycles ahead for this, counting
+each event at T and C as a read and each event at X1, X2 and W as a write.
 
 The base arbiter stalls while its chosen candidate waits on such a bank
 conflict, and nothing else issues in that cycle. The second engineering change
@@ -178,13 +191,19 @@ Candidates are taken in this order of priority:
 2. installs (fills waiting in the miss queue), oldest first,
 3. a round robin of the scheduler request, the CNP and the timer event.
 
-A timer event that has waited 64 cycles wins the round robin. A new event from
-a port or the sweeper issues only while the miss queue has room for every event
-that could miss ahead of it (occupancy plus the new events in A, T and C below
-``MQ_DEPTH``) and the CMU request queue has room for every fetch that could be
-sent ahead of it. An install issues only if the CMU request queue has room for
-its write-back. The tag macros have one port, so nothing issues in the cycle in
-which an install is at C and writes its tag.
+A timer event that has waited 64 cycles wins the round robin. Two room rules
+keep the queues from overflowing:
+
+- A new event issues only while the miss-queue occupancy plus the port events
+  in T and C is below ``MQ_DEPTH``, so that it has an entry if it misses.
+- A new event or an install issues only while the CMU request queue has room
+  for every request that events past A can still queue, and one more. Those
+  are a fetch for each port event in T or C and a write-back for each install
+  in T, C or X0. An install and a miss in another set can queue a write-back
+  and a fetch in the same cycle, so counting fetches alone loses a request.
+
+The tag macros have one port, so nothing issues in the cycle in which an
+install is at C and writes its tag.
 
 A scheduler request and a CNP for one flow offered in the same cycle are
 ordered by the round robin. Events of one flow complete in the order in which
@@ -229,18 +248,21 @@ Miss
    fetch is sent, so every fill can be accepted.
 
 Fill
-   A fill is stored in the entry that sent its fetch, found by flow. That entry
-   then becomes an install candidate. Fills may return in any order.
+   A fill is written, in the cycle in which it arrives, into the entry that sent
+   its fetch, found by flow. That entry is an install candidate from the next
+   cycle. Fills may return in any order.
 
 Install
-   The install picks a victim way at C. An invalid way is taken first. Otherwise
-   a pseudo-random way (from an LFSR) is taken among the ways that have no event
-   in X0 to W, no write-buffer entry and no flow with entries, waiting or
-   replaying, in the miss queue. If no way is eligible the install is cancelled
-   at C and retried later. It cannot starve, because the replays that block it
-   go first. The install writes the new tag at C, reads the victim context at
-   X0 and, if the victim way was valid, queues it as a write-back. The fill
-   context is written unchanged at W.
+   The install picks a victim way at C. Any invalid way is taken first.
+   Otherwise a pseudo-random way (from an LFSR) is taken among the ways that
+   have no event in X0 to W, no write-buffer entry and no flow with entries,
+   waiting or replaying, in the miss queue. If no way is eligible the install
+   is cancelled at C and retried later. It cannot starve, because the replays
+   that block it go first. The install writes the new tag at C and reads the
+   victim context from the bank pair without bypass, which the exclusion of
+   ways with writes in flight makes current. If the victim way was valid the
+   context is queued as a write-back at X0. The fill context is written
+   unchanged at W.
 
 Replay
    The flow's queued events then replay in order. Each replay hits at C and
@@ -261,8 +283,21 @@ answered after its replay, so responses of different flows can leave out of
 order. Responses of one flow leave in request order.
 
 This replay and ordering protocol is the main hazard of the block. It is
-model-checked before the lane RTL is written, and each counterexample of the
-models is a directed testbench case.
+model-checked in two models, one of the link messages and one of the lane
+pipeline cycle by cycle, described with their sizes, results and omissions in
+*Protocol models*. The models fixed the room rule of the CMU request queue, the
+order in the write buffer, the cycle in which a fill becomes an install
+candidate and the victim read given above. Each counterexample of the models is
+a directed case of the testbench run ``+test=model_cases``.
+
+In the pipeline as specified, three rules never decide the outcome: the victim
+exclusion of flows with queued events, an event joining the miss queue on a
+hit, and the write-back queued at X0 rather than at W. Replays go ahead of
+installs and new events, and the set hold keeps other events of the set out
+while a flow replays, so an install or a new event of the set reaches C only
+after the last replay has left the miss queue. The rules are kept, because an
+arbiter change such as the second engineering change could let an install or
+an event pass a replay, and the link model fails without the first two.
 
 Rate arithmetic
 ===============
@@ -347,7 +382,8 @@ outputs low. Cached contexts that were not written back are lost. The
 neighbours on ``rst_n`` act with the block:
 
 - the context memory unit drops every request that it accepted before the
-  reset and sends no fill for it,
+  reset, so it sends no fill for those fetches and does not store those
+  write-backs,
 - the scheduler abandons every tag that is outstanding, and
 - the management sender abandons a partial packet and restarts at a packet
   boundary.
