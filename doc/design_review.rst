@@ -29,7 +29,7 @@ First review
        none, so the request read the context before the timer event wrote it,
        and its write undid the alpha decay or increase. In the other order a
        granted packet was not debited.
-     - The set hold covers every event kind, and X0 compares set and way with
+     - The set hold covers all event kinds, and X0 compares set and way with
        the W register and the write buffer.
      - ``hazards``
    * - DR-2
@@ -103,7 +103,7 @@ First review
      - A CNP 9 us after the last refill halved the rate first, so the next
        request refilled all 10 us at the lower rate (62.5 KB instead of
        118.75 KB at 100 Gb/s).
-     - Every event that changes the rate first refills at the old rate.
+     - An event that changes the rate first refills at the old rate.
      - ``rate``
    * - DR-12
      - minor

@@ -46,7 +46,7 @@ checks it after the clock tree is built. The chip's clock to the scheduler must
 arrive at the block's mean register arrival, so its latency from the common
 point must equal the latency to the block's ``clk`` pin plus that insertion
 delay. The measured insertion delay at each corner is in the run records, and
-the block's Liberty view includes it in every port arc.
+the block's Liberty view includes it in its port arcs.
 
 The same reference holds for the other neighbours. Their budgets are smaller
 parts of the cycle, so a mismatch there is less critical, but it must be
@@ -90,8 +90,8 @@ Inputs are driven by a BUFx2 and outputs carry 4 fF. The setup uncertainty is
      - 500 ps
      - 611 ps
 
-The minimum input and output delay is 0 on every port. In mode ``shift`` every
-port has 4 ns of input and output delay against the 10 ns shift clock. Every
+The minimum input and output delay is 0 on all ports. In mode ``shift`` all
+ports have 4 ns of input and output delay against the 10 ns shift clock. Every
 output except ``scan_out`` is driven straight from a register.
 
 Resets
@@ -103,7 +103,7 @@ together, in either order. Each must stay low for at least two rising edges of
 its running clock to be sampled. At power-up both are asserted with both
 clocks running.
 
-After ``rst_n`` is released the block writes every tag invalid for 256 cycles
+After ``rst_n`` is released the block writes all tags invalid for 256 cycles
 and keeps all ready outputs low until then. A neighbour may offer transfers
 throughout, and the first one is accepted in the first cycle in which its ready
 is high.
@@ -117,12 +117,12 @@ The neighbours on ``rst_n`` have these duties at a core reset:
    * - Neighbour
      - Duty
    * - Transmit scheduler
-     - Abandons every tag outstanding at the reset and ignores responses
+     - Abandons the tags outstanding at the reset and ignores responses
        until ``schN_req_ready`` rises again.
    * - Receive parser
      - None. CNPs accepted just before the reset may be lost.
    * - Context memory unit
-     - Is reset by ``rst_n`` and drops every request that it accepted before
+     - Is reset by ``rst_n`` and drops all requests that it accepted before
        the reset. It sends no fill for those fetches and does not store those
        write-backs. Contexts cached in the block and not written back are
        lost.
@@ -171,7 +171,7 @@ Supply and IR drop
 The block has one supply, VDD and VSS, with its pins on the M7 straps. In the
 chip's hierarchy the static IR-drop limit is shared between the levels, because
 their drops add. The block's share is 3% of the supply on each rail, measured
-from its M7 supply pins to every cell and macro pin, with each 256x64 macro
+from its M7 supply pins to each cell and macro pin, with each 256x64 macro
 taken at 2 mW and each 256x34 macro at 1.2 mW (36.8 mW for the 20 macros). The
 chip's grid must bring the supply to the block's M7 pins within the rest of the
 chip's budget. The block's power and drop are in the run records.

@@ -227,7 +227,7 @@ cycle.
   transfers count.
 - ``schN_rsp_valid`` has no ready. The scheduler takes each response in the
   cycle in which it is valid.
-- The block accepts every fill. ``cmuN_fill_ready`` is low only during a core
+- The block accepts all fills. ``cmuN_fill_ready`` is low only during a core
   reset and the tag sweep that follows it.
 - ``schN_req_ready`` and ``cnpN_ready`` fall when their queues fill, which
   happens when the lane stalls on the miss queue, the CMU request queue or
@@ -385,7 +385,7 @@ Here sat15(x) = min(x, 15). An install writes the fill context unchanged.
 
 A context that stays outside the cache for longer than 2^20 us receives
 (elapsed mod 2^20) microseconds of refill on its next event. The bucket bounds
-its credit in every case.
+its credit in all cases.
 
 Configuration
 =============
@@ -611,7 +611,7 @@ which the logic is in reset. E is the third edge after the edge that first
 samples ``rst_n`` low. Every ready output is low from the edge before E, so no
 transfer completes at E or later until the ready rises again. After ``rst_n``
 is released the logic leaves reset three edges after the first sample high and
-then writes every tag invalid for 256 cycles. The ready outputs rise after that
+then writes all tags invalid for 256 cycles. The ready outputs rise after that
 sweep. A transfer in the first cycle in which a ready is high again is
 accepted.
 
@@ -624,7 +624,7 @@ accepted.
    * - ``schN_req``
      - Ready is low from the edge before E until the tag sweep ends. A request
        accepted before E is answered only if its response leaves before E.
-       The scheduler abandons every tag outstanding at the reset and ignores
+       The scheduler abandons the tags outstanding at the reset and ignores
        responses until ``schN_req_ready`` rises again.
    * - ``schN_rsp``
      - Valid is low from E until a new request is answered.
@@ -632,7 +632,7 @@ accepted.
      - Ready is low from the edge before E until the tag sweep ends. A CNP
        accepted before E may be lost.
    * - ``cmuN_req``
-     - Valid is low from E. The CMU, reset by ``rst_n``, drops every request
+     - Valid is low from E. The CMU, reset by ``rst_n``, drops all requests
        that it accepted before the reset. It sends no fill for those fetches
        and does not store those write-backs, so each context returns to its
        last stored state.
@@ -647,8 +647,8 @@ accepted.
        completed, and the receiver discards it.
 
 A core reset also returns the parameters to their reset values, clears the
-counters and the core's microsecond count to 0, and loses every cached context
-that was not written back. The timebase domain is not affected.
+counters and the core's microsecond count to 0, and loses the cached contexts
+that were not written back. The timebase domain is not affected.
 
 A timebase reset alone clears the accumulator and the toggle in the ``tb_clk``
 domain. The lanes keep running. Their time stops while ``tb_rst_n`` is held,

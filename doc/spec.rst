@@ -45,7 +45,7 @@ rate offers 0.661 send requests per cycle, and the lane must also take CNPs,
 timer events, installs and replays.
 
 The block has two modes, ``func`` and ``shift``, with one SDC each. In
-``shift`` every flop is on a scan chain and both clocks run at 100 MHz. Timing
+``shift`` all flops are on scan chains and both clocks run at 100 MHz. Timing
 is signed off at the slow corner (SS, 0.63 V, 100 C) and, for hold, also at the
 fast corner.
 
@@ -231,7 +231,7 @@ split into set (bits 7:0) and tag (bits 23:8).
        holds bits 127:64.
 
 The 128-bit context layout is given in *velella-rp interface*, section Context
-layout. It accounts for every bit, keeps the token credit in bits and the byte
+layout. It accounts for all 128 bits, keeps the token credit in bits and the byte
 counter in bytes so that no unit drops a fraction that accumulates, and keeps
 the refill time in microseconds over 20 bits (1.05 s).
 
@@ -245,7 +245,7 @@ Miss
    At C, an event whose flow has any entry in the miss queue joins the queue
    behind those entries, even on a hit, and sends no fetch. Otherwise a miss
    allocates an entry and queues one fetch. The entry is reserved before the
-   fetch is sent, so every fill can be accepted.
+   fetch is sent, so a fill can always be accepted.
 
 Fill
    A fill is written, in the cycle in which it arrives, into the entry that sent
@@ -333,7 +333,7 @@ of 0 stops it. It visits each of the 1,024 contexts of its lane once per sweep,
 in an order in which consecutive timer events go to different bank pairs (for
 example set 0 way 0, set 1 way 0, set 2 way 0, set 3 way 0, set 0 way 1, and so
 on). At the reset interval of 48 cycles a sweep takes 49,152 cycles (54.6 us).
-The sweeper's refills also bound the elapsed time of every resident context to
+The sweeper's refills also bound the elapsed time of each resident context to
 one sweep while it runs.
 
 Configuration
@@ -377,14 +377,14 @@ synchronizers are bypassed and reset comes straight from the port.
 
 A core reset alone clears the queues, the pipeline, the miss queue, the CMU
 queue, the counters and the parameters, and clears the core's microsecond count
-to 0. A 256-cycle sweep then writes every tag word invalid, with all ready
+to 0. A 256-cycle sweep then writes all tag words invalid, with all ready
 outputs low. Cached contexts that were not written back are lost. The
 neighbours on ``rst_n`` act with the block:
 
-- the context memory unit drops every request that it accepted before the
+- the context memory unit drops all requests that it accepted before the
   reset, so it sends no fill for those fetches and does not store those
   write-backs,
-- the scheduler abandons every tag that is outstanding, and
+- the scheduler abandons its outstanding tags, and
 - the management sender abandons a partial packet and restarts at a packet
   boundary.
 
@@ -395,7 +395,7 @@ arbitrary elapsed time, and the bucket bounds its credit.
 A timebase reset alone clears the accumulator and the toggle. Clearing the
 toggle can flip it once, so lane time advances by at most one microsecond when
 the reset is asserted, then stands still while it is held, and resumes when it
-is released. Lane time never moves back. Refills during the reset see no
+is released. Lane time does not move back. Refills during the reset see no
 elapsed time.
 
 The reset behaviour at each port is listed in *velella-rp interface*, section
@@ -404,16 +404,16 @@ Resets.
 Test
 ====
 
-Every flop is a scan flop. There are 16 chains, stitched after placement by
+All flops are scan flops. There are 16 chains, stitched after placement by
 location. Chains 0 to 14 are on ``clk`` and balanced in length, about 890
 flops each at ``MQ_DEPTH`` = 16. Chain 15 holds the ``tb_clk`` domain, 14
-flops, because chains that never mix clocks cannot be balanced across
+flops, because chains that do not mix clocks cannot be balanced across
 two domains of such different size. No chain ends on the first stage of a
 synchronizer. Chains 0 to 7 enter and leave on the west edge and chains 8 to
 15 on the east edge, next to the timebase.
 
 Clock gates are the kit's ICG cell behind ``rp_clock_gate``, with the test
-enable on ``scan_en``, so that every gated flop shifts. ``scan_mode`` bypasses
+enable on ``scan_en``, so that gated flops shift. ``scan_mode`` bypasses
 the reset synchronizers. ``scan_out`` is tied low in the RTL and is driven by
 the chains once they are stitched.
 
@@ -565,7 +565,7 @@ port path then uses well under half of the in-block budget, and the remaining
 205 ps cover the route's resistance, the 5% derates and the offset of the
 register's clock arrival from the mean.
 
-The block's answer itself never crosses the die in this budget, because the
+The block's answer itself does not cross the die in this budget, because the
 request is registered at IN and the response at OUT, both at the north edge.
 
 Clock insertion delay of the scheduler ports
@@ -594,7 +594,7 @@ banks of successive events are independent and uniform over four.
 
    * - Arrangement
      - Events per cycle
-   * - No write buffers, stall on every read-write collision
+   * - No write buffers, stall on each read-write collision
      - 0.800
    * - Write buffers
      - 0.963
@@ -613,7 +613,7 @@ in 128 over 256 sets), which gives 0.954.
 
 A single flow is limited by the same-location loop to one event per three
 cycles. With events issued in cycles 3k, its reads at C fall in cycles 3k+2 and
-its writes at W in cycles 3k+6, that is 2 and 0 modulo 3, so they never meet
+its writes at W in cycles 3k+6, that is 2 and 0 modulo 3, so they do not meet
 on the bank pair. Each timer event on the flow's set takes one of the flow's
 three-cycle slots, and there are four per sweep. At a sweep of P cycles the
 rate is 1000/3 - 4000/P events per kilocycle, which is 333.25 at the reset
