@@ -5,7 +5,9 @@ package rp_ref_pkg;
   // 1 for the revision whose rate cut rounds to nearest
   localparam bit CUT_ROUNDING = 1'b0;
 
+  // states kept between observations, and states reached while expanding towards one
   localparam int CANDIDATE_LIMIT = 4096;
+  localparam int EXPANSION_LIMIT = 65536;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // event arithmetic
@@ -493,10 +495,10 @@ package rp_ref_pkg;
             end
           end
         end
-        if (known.num() > CANDIDATE_LIMIT) begin
-          report = $sformatf("%s: more than %0d states are possible, so the model can no longer follow the flow (%0d CNPs unresolved, %0d timer events allowed over %0d times and %0d parameter sets, from %0d states)",
-                             name(), CANDIDATE_LIMIT, unresolved(), timer_most, timer_choice.times.size(),
-                             timer_choice.params.size(), candidates.size());
+        if (known.num() > EXPANSION_LIMIT) begin
+          report = $sformatf("%s: more than %0d states are possible, so the model can no longer follow the flow (%0d CNPs unresolved, %0d timer events allowed over %0d time and parameter choices, from %0d states)",
+                             name(), EXPANSION_LIMIT, unresolved(), timer_most, timer_choice.times.size(),
+                             candidates.size());
           return 0;
         end
         frontier = next;
@@ -554,6 +556,15 @@ package rp_ref_pkg;
         return 0;
       end
       candidates = kept;
+      return within_limit();
+    endfunction
+
+    function bit within_limit();
+      if (candidates.size() > CANDIDATE_LIMIT) begin
+        report = $sformatf("%s: %0d states remain possible after a response, more than the %0d the model follows",
+                           name(), candidates.size(), CANDIDATE_LIMIT);
+        return 0;
+      end
       return 1;
     endfunction
 

@@ -2647,14 +2647,15 @@ module velella_rp_tb;
     fail("no counterexamples of the protocol models are listed yet");
   endtask
 
-  // random mix of every event kind, misses and backpressure
+  // random mix of every event kind, misses and backpressure; the pools overfill their sets,
+  // and the lanes are drained now and then so that every flow is written back and checked
   task automatic test_random();
     run_limit = 300000;
     power_up();
     for (int lane = 0; lane < LANES; lane++) begin
       set_lane_knobs(lane, random_range(0, 50), random_range(0, 70), random_range(0, 50),
                      random_range(1, 10), random_range(20, 300), random_range(40, 100));
-      make_pool(lane, random_range(8, 40), random_range(3, 7), random_below(200), 1);
+      make_pool(lane, random_range(8, 40), random_range(5, 7), random_below(200), 1);
     end
     cfg_gap = random_range(0, 40);
     cfg_out_ready_percent = random_range(30, 100);
@@ -2688,6 +2689,16 @@ module velella_rp_tb;
         end
       endcase
       wait_cycles(random_range(200, 900));
+      if (round % 6 == 5) begin
+        traffic_on = 1'b0;
+        quiet_knobs();
+        evict(1'b1);
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_lane_knobs(lane, random_range(0, 50), random_range(0, 70), random_range(0, 50),
+                         random_range(1, 10), random_range(20, 300), random_range(40, 100));
+        end
+        traffic_on = 1'b1;
+      end
     end
     traffic_on = 1'b0;
     quiet_knobs();
