@@ -64,13 +64,13 @@ set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 500 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
-# scan chains, chain 15 on the timebase clock
-# The chain ports are idle outside shift. They take the whole cycle of their clock, so that chain heads and tails stay timed.
-set timebase_side [at_mean_arrival tb_clk]
-for {set chain 0} {$chain < 16} {incr chain} {
-  set side [expr {$chain == 15 ? $timebase_side : $outside}]
-  set_input_delay {*}$side 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$side 0 [get_ports "scan_out\[$chain\]"]
+# scan chains
+# The chain ports carry data only in shift, which times them. Outside it scan_in is tied low, and scan_out
+# follows the last flop of its chain unread, so its wire is only bounded to a core cycle. Until the layout puts
+# in the scan flops, these ports reach no flop and need nothing.
+if {[llength [get_pins -quiet -hierarchical */SI]]} {
+  set_case_analysis 0 [get_ports scan_in*]
+  set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out*]
 }
 
 # timebase toggle into the core
