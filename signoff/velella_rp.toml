@@ -36,9 +36,3 @@ scheme = "reset"
 from = ["rst_n", "tb_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at their pins and enter three-flop synchronizers in their own domains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tb_rst_n"]
-modes = ["shift"]
-reason = "scan_mode takes both resets straight from their pins, and the tester drives them in step with the shift clock"
