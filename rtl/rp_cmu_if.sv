@@ -149,6 +149,6 @@ module rp_cmu_if
     fill_data <= cmu_fill_data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (rst) !(spare_push && !head_from_spare && spare_count == COUNT_W'(SPARE)));
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(spare_push && !head_from_spare && spare_count == COUNT_W'(SPARE)));
 
 endmodule

@@ -112,7 +112,7 @@ module rp_ctx_store
     assign buffer_set[b] = {buffer_address[SET_W-1:2], 2'(b)};
     assign buffer_way[b] = buffer_address[1:0];
 
-    overflow: assert property (@(posedge clk) disable iff (rst) !(read_here && write_here && buffer_valid[b]));
+    overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_here && write_here && buffer_valid[b]));
   end
 
   // operand select, newest source first

@@ -528,6 +528,6 @@ module rp_lane
     end
   end
 
-  replay_miss: assert property (@(posedge clk) disable iff (rst) !(c_replay && !hit));
+  replay_miss: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(c_replay && !hit));
 
 endmodule

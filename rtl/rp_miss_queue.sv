@@ -298,7 +298,7 @@ module rp_miss_queue
 
     assign fill_store[i] = store;
 
-    second_fetch: assert property (@(posedge clk) disable iff (rst)
+    second_fetch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(alloc_valid && alloc_fetcher && valid[i] && info[i].flow == alloc_info.flow));
   end
 
@@ -311,10 +311,10 @@ module rp_miss_queue
     end
   end
 
-  alloc_full: assert property (@(posedge clk) disable iff (rst) !(alloc_valid && &valid));
+  alloc_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_valid && &valid));
 
-  fill_orphan: assert property (@(posedge clk) disable iff (rst) !(fill_valid && fill_hit == '0));
+  fill_orphan: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fill_valid && fill_hit == '0));
 
-  fill_twice: assert property (@(posedge clk) disable iff (rst) (fill_hit & (fill_hit - 1'b1)) == '0);
+  fill_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0) (fill_hit & (fill_hit - 1'b1)) == '0);
 
 endmodule

@@ -58,8 +58,8 @@ module rp_req_queue #(
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (rst) !(push && count == 2'd2));
+  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2));
 
-  underflow: assert property (@(posedge clk) disable iff (rst) !(out_pop && count == 2'd0));
+  underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_pop && count == 2'd0));
 
 endmodule

@@ -90,6 +90,6 @@ module rp_tag_store
     end
   end
 
-  port_collision: assert property (@(posedge clk) disable iff (rst) !(read_valid && (write_valid || init_busy)));
+  port_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_valid && (write_valid || init_busy)));
 
 endmodule
