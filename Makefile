@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-.PHONY: all signoff-ci early FORCE
+.PHONY: all signoff-ci early docs ci FORCE
 all: synth
 
 include tools/tools.mk
@@ -33,3 +33,26 @@ early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
 
 FORCE:
+
+# the documents must build without a warning
+docs:
+	@for document in doc/*.rst runs/*.rst; do \
+	  python3 -m docutils --halt=warning $$document /dev/null || { echo "$$document does not build"; exit 1; }; \
+	done
+	@echo "documents build"
+
+# Every landing runs these, in this order: the bench on the RTL, synthesis, the flow through placement with its
+# equivalence, early sign-off and floorplan checks, and the known bad inputs of the project's own checks.
+CI_STEPS := docs rtl-lint signoff-ci synth equiv place equiv-place early-place check-floorplan check-floorplan-fails \
+            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -104,10 +104,7 @@ and macros. The netlist column gives its standard-cell area with scan flops, whi
 Records
 -------
 
-.. toctree::
-   :maxdepth: 1
-
-   01_centre_gap
-   02_density
-   03_copy_anchor
-   04_scheduler_outputs
+- Run 01: first placement and the centre gap
+- Run 02: placement density
+- Run 03: parameter copies on the lane's spine
+- Run 04: scheduler output registers at the north edge
