@@ -158,3 +158,10 @@ checks-now: xprop-rtl xprop-synth xprop-place scan-place xprop-fails scan-fails 
 
 .PHONY: xprop-rtl xprop-synth xprop-place xprop-final xprop-fails xprop-case scan-place scan-final scan-fails scan-case \
         clock-report clock-report-fails vt-share vt-share-fails checks-now
+
+# netlist of the placed layout, for the equivalence check that CI runs on it
+placed-netlist:
+	$(call layout_netlist,$(PLACED_DEF),$(PLACED_NETLIST))
+
+equiv-place: placed-netlist
+	$(CHECK_MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/equiv/place EQUIV_REMOVE_PORTS="scan_out"
