@@ -23,7 +23,8 @@ all: synth
 
 include tools/tools.mk
 include flow/flow.mk
--include model/model.mk
+include tools/checks.mk
+include model/model.mk
 
 # checks that run on every landing
 signoff-ci:
