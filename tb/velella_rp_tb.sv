@@ -310,6 +310,7 @@ module velella_rp_tb;
     logic [23:0] flow;
     logic [13:0] bytes;
     bit          isolated;
+    longint      at;
   } send_t;
 
   send_t       sch_queue [LANES][$];
@@ -337,6 +338,17 @@ module velella_rp_tb;
   bit [1:0] first_ready_transfers = '0;
   longint tb_release_cycle = -10;
   bit     tb_first_access = 1'b0;
+
+  // cycle plans of the directed cases: the CMU takes a request only in planned cycles, and
+  // a planned fill is handed over in its cycle
+  bit     serve_planned = 1'b0;
+  bit     serve_plan [longint];
+  longint fill_plan [int unsigned];
+  bit     victim_rule = 1'b0;
+  longint case_base = 0;
+  string  case_name = "";
+  int     serves_missed = 0;
+  int     fills_late = 0;
 
   // knobs set by the tests
   int  sch_gap [LANES];
@@ -755,7 +767,8 @@ module velella_rp_tb;
         sch_taken[lane] = 1'b0;
         sch_req_valid[lane] = 1'b0;
       end
-      if (!sch_req_valid[lane] && sch_queue[lane].size() != 0 && !chance(sch_gap[lane])) begin
+      if (!sch_req_valid[lane] && sch_queue[lane].size() != 0 && sch_queue[lane][0].at <= cycle + 1 &&
+          !chance(sch_gap[lane])) begin
         sch_item[lane] = sch_queue[lane].pop_front();
         sch_req_flow[lane] = sch_item[lane].flow;
         sch_req_bytes[lane] = sch_item[lane].bytes;
@@ -775,7 +788,7 @@ module velella_rp_tb;
       end
 
       // context memory unit
-      cmu_ready_drive[lane] = chance(cmu_ready_percent[lane]);
+      cmu_ready_drive[lane] = serve_planned ? serve_plan.exists(cycle + 1) : chance(cmu_ready_percent[lane]);
       if (!rst_n) begin
         fill_drive[lane] = 1'b0;
         fill_taken[lane] = 1'b0;
@@ -908,7 +921,8 @@ module velella_rp_tb;
     record = flows[key];
     request = record.pending.pop_front();
     if (debug) begin
-      $display("cycle %0d: lane %0d response flow 0x%06h tag %0d grant %0d", cycle, lane, flow, tag, grant);
+      $display("cycle %0d: lane %0d response flow 0x%06h tag %0d grant %0d (case cycle %0d)", cycle, lane, flow, tag,
+               grant, cycle - case_base);
     end
     requests_open[lane]--;
     response_log[lane].push_back(cycle);
@@ -956,6 +970,10 @@ module velella_rp_tb;
     if (write) begin
       writeback_log[lane].push_back(cycle);
       totals[lane][LOG_WRITEBACK]++;
+      if (victim_rule && record.pending.size() != 0 && record.pending[0].cycle + 4 < record.install_cycle) begin
+        fail($sformatf("%s written back while its request tag %0d, queued before the fill, waits to replay",
+                       record.name(), record.pending[0].tag));
+      end
       if (!record.cached) begin
         fail($sformatf("%s written back although it is not cached", record.name()));
       end else if (!record.lost && !record.observe_context(timeline, cycle, data, draining)) begin
@@ -992,6 +1010,13 @@ module velella_rp_tb;
       fill.flow = flow;
       fill.data = memory_of(lane, flow);
       fill.due = cycle + random_range(fill_delay_low[lane], fill_delay_high[lane]);
+      if (fill_plan.exists(flow_key(lane, flow))) begin
+        fill.due = fill_plan[flow_key(lane, flow)] - 1;
+        if (fill.due < cycle) begin
+          fills_late++;
+        end
+        fill_plan.delete(flow_key(lane, flow));
+      end
       cmu_pending[lane].push_back(fill);
     end
   endfunction
@@ -1000,7 +1025,8 @@ module velella_rp_tb;
     rp_flow record;
     record = flow_of(lane, flow);
     if (debug) begin
-      $display("cycle %0d: lane %0d fill flow 0x%06h %s", cycle, lane, flow, context_text(data));
+      $display("cycle %0d: lane %0d fill flow 0x%06h taken (case cycle %0d) %s", cycle, lane, flow, cycle - case_base,
+               context_text(data));
     end
     fetches_open[lane]--;
     record.install(data, cycle);
@@ -1009,6 +1035,10 @@ module velella_rp_tb;
   function automatic void on_request(int lane, logic [23:0] flow, logic [13:0] bytes, logic [7:0] tag);
     rp_flow record;
     request_t request;
+    if (debug) begin
+      $display("cycle %0d: lane %0d request flow 0x%06h tag %0d taken (case cycle %0d)", cycle, lane, flow, tag,
+               cycle - case_base);
+    end
     record = flow_of(lane, flow);
     request.tag = tag;
     request.bytes = bytes;
@@ -1167,6 +1197,13 @@ module velella_rp_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         if (cmu_req_valid[lane] && cmu_req_ready[lane]) begin
           on_cmu_request(lane, cmu_req_write[lane], cmu_req_flow[lane], cmu_req_data[lane]);
+        end
+        if (debug && cmu_req_valid[lane] && !prev_cmu_valid[lane]) begin
+          $display("cycle %0d: lane %0d CMU request (write %0d) of flow 0x%06h offered (case cycle %0d)", cycle, lane,
+                   cmu_req_write[lane], cmu_req_flow[lane], cycle - case_base);
+        end
+        if (serve_planned && serve_plan.exists(cycle) && !cmu_req_valid[lane]) begin
+          serves_missed++;
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1387,11 +1424,12 @@ module velella_rp_tb;
     wait_ready();
   endtask
 
-  function automatic void send_request(int lane, logic [23:0] flow, int bytes, bit isolated = 1'b0);
+  function automatic void send_request(int lane, logic [23:0] flow, int bytes, bit isolated = 1'b0, longint at = 0);
     send_t item;
     item.flow = flow;
     item.bytes = 14'(bytes);
     item.isolated = isolated;
+    item.at = at;
     sch_queue[lane].push_back(item);
   endfunction
 
@@ -2643,8 +2681,464 @@ module velella_rp_tb;
     evict(1'b1);
   endtask
 
+  // counterexamples of the protocol models as directed cases. Cycle n is the model's
+  // arbitration cycle: a request numbered n is taken at the port in cycle n - 2 + shift. A
+  // fetch reaches the port one cycle later than in the model, because the port is a register,
+  // so a serve numbered n lets the CMU take its oldest request in cycle n + 1 and a fill
+  // numbered n is handed over in cycle n (or the cycle after its fetch is taken, if later).
+  // The shift sweeps the requests against the CMU's cycles. Both lanes run each case. The
+  // model's sets have two ways; where a case needs a full set, two more flows (F4, F5) are
+  // installed first.
+
+  int request_shift = 0;
+
+  localparam logic [23:0] F0 = 24'h000000;
+  localparam logic [23:0] F1 = 24'h000100;
+  localparam logic [23:0] F2 = 24'h000200;
+  localparam logic [23:0] F3 = 24'h000004;
+  localparam logic [23:0] F4 = 24'h000300;
+  localparam logic [23:0] F5 = 24'h000400;
+
+
+  task automatic case_start(string name, bit full_set);
+    if (case_name != "") begin
+      $display("case %s: %0d planned serves found no request, %0d fills came after their planned cycle",
+               case_name, serves_missed, fills_late);
+    end
+    serves_missed = 0;
+    fills_late = 0;
+    case_name = name;
+    serve_planned = 1'b0;
+    fill_plan.delete();
+    freeze_time_even();
+    core_reset(8);
+    wait_ready();
+    for (int lane = 0; lane < LANES; lane++) begin
+      preset(lane, F0, plain_context(1000, 1200, 20000, 64 * 8 * 3, 0));
+      preset(lane, F1, plain_context(2000, 2400, 30000, 64 * 8 * 2, 0));
+      preset(lane, F2, plain_context(3000, 3600, 40000, 64 * 8 * 1, 0));
+      preset(lane, F3, plain_context(4000, 4800, 50000, 64 * 8 * 4, 0));
+      preset(lane, F4, plain_context(5000, 5000, 1000, 64 * 8 * 9, 0));
+      preset(lane, F5, plain_context(6000, 6000, 1000, 64 * 8 * 9, 0));
+      if (full_set) begin
+        send_request(lane, F4, 0);
+        send_request(lane, F5, 0);
+      end
+    end
+    wait_idle(16);
+    case_base = cycle + 8;
+    serve_plan.delete();
+    serve_planned = 1'b1;
+  endtask
+
+  function automatic void at_request(int n, logic [23:0] flow, int bytes = 64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_request(lane, flow, bytes, 1'b0, case_base + n - 2 + request_shift);
+    end
+  endfunction
+
+  function automatic void at_serve(int n);
+    serve_plan[case_base + n + 1] = 1'b1;
+  endfunction
+
+  function automatic void at_fill(int n, logic [23:0] flow);
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_plan[flow_key(lane, flow)] = case_base + n;
+    end
+  endfunction
+
+  logic [23:0] case_flows [5] = '{F2, F1, F4, F5, F0};
+
+  function automatic void send_both(logic [23:0] flow);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_request(lane, flow, 64);
+    end
+  endfunction
+
+  function automatic void hold_fill(logic [23:0] flow);
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_plan[flow_key(lane, flow)] = NEVER;
+    end
+  endfunction
+
+  function automatic void release_fill(logic [23:0] flow, int delay);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < cmu_pending[lane].size(); i++) begin
+        if (cmu_pending[lane][i].flow == flow) begin
+          cmu_pending[lane][i].due = cycle + delay - 1;
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_fetches(int count);
+    longint start;
+    start = cycle;
+    while (fetches_open[0] < count || fetches_open[1] < count) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: %0d fetches did not appear", case_name, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // let the plan run out, then serve and fill everything at once
+  task automatic case_finish(int last);
+    while (cycle < case_base + last + 4) begin
+      @(posedge clk);
+    end
+    serve_planned = 1'b0;
+    fill_plan.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < cmu_pending[lane].size(); i++) begin
+        cmu_pending[lane][i].due = cycle;
+      end
+    end
+    wait_idle(16);
+  endtask
+
+  function automatic int writebacks_since(longint first);
+    return count_upto(LOG_WRITEBACK, 0, cycle) - count_upto(LOG_WRITEBACK, 0, first - 1) +
+           count_upto(LOG_WRITEBACK, 1, cycle) - count_upto(LOG_WRITEBACK, 1, first - 1);
+  endfunction
+
+  // request the flow of the first write-back waiting on each lane's CMU port at once
+  task automatic request_victims(int last);
+    bit [1:0] done;
+    done = 2'b00;
+    while (done != 2'b11 && cycle < case_base + last) begin
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!done[lane] && cmu_req_valid[lane] && cmu_req_write[lane]) begin
+          send_request(lane, cmu_req_flow[lane], 64);
+          done[lane] = 1'b1;
+        end
+      end
+    end
+    if (done != 2'b11) begin
+      fail($sformatf("%s: no write-back appeared on a lane (%b)", case_name, done));
+    end
+  endtask
+
   task automatic test_model_cases();
-    fail("no counterexamples of the protocol models are listed yet");
+    longint start;
+    context_t seen;
+
+    run_limit = 200000;
+    power_up();
+    quiet_knobs();
+    cfg_write_now(16'h0018, 0);
+    freeze_time();
+    victim_rule = 1'b1;
+
+    // MC-L1 victim with queued events: F2 and F0 fill back to back while F2 waits to replay
+    case_start("MC-L1", 1'b1);
+    serve_planned = 1'b0;
+    at_request(0, F1);
+    wait_idle(16);
+    send_both(F1);
+    wait_idle(16);
+    hold_fill(F2);
+    hold_fill(F0);
+    send_both(F2);
+    send_both(F0);
+    wait_fetches(2);
+    release_fill(F2, 1);
+    release_fill(F0, 2);
+    wait_idle(16);
+
+    // MC-L2 miss between fill and install, with the second request at C around the install
+    for (int second = 1; second <= 12; second++) begin
+      case_start($sformatf("MC-L2, second request %0d cycles after the first", second), 1'b0);
+      serve_planned = 1'b0;
+      fill_delay_low[0] = 4;
+      fill_delay_high[0] = 4;
+      fill_delay_low[1] = 4;
+      fill_delay_high[1] = 4;
+      at_request(0, F1);
+      at_request(second, F1);
+      wait_idle(16);
+    end
+    quiet_knobs();
+
+    // MC-L3 write-back ahead of a later fetch of the victim, which is requested at once
+    case_start("MC-L3", 1'b1);
+    serve_planned = 1'b0;
+    at_request(0, F1);
+    at_request(1, F1);
+    at_request(2, F1);
+    wait_idle(16);
+    send_both(F0);
+    wait_idle(16);
+    hold_fill(F2);
+    send_both(F2);
+    wait_fetches(1);
+    serve_plan.delete();
+    serve_planned = 1'b1;
+    release_fill(F2, 1);
+    case_base = cycle;
+    request_victims(60);
+    case_finish(60);
+
+    // MC-L4 write-back of a valid victim
+    case_start("MC-L4", 1'b1);
+    serve_planned = 1'b0;
+    start = cycle;
+    hold_fill(F1);
+    hold_fill(F0);
+    send_both(F1);
+    send_both(F0);
+    wait_fetches(2);
+    release_fill(F1, 1);
+    wait_cycles(20);
+    hold_fill(F2);
+    send_both(F2);
+    wait_fetches(2);
+    release_fill(F0, 1);
+    wait_cycles(40);
+    release_fill(F2, 1);
+    wait_idle(16);
+    if (writebacks_since(start) != 2) begin
+      fail($sformatf("MC-L4: %0d write-backs on the two lanes, expected one each", writebacks_since(start)));
+    end
+
+    // MC-L5 hit behind queued events
+    case_start("MC-L5", 1'b0);
+    serve_planned = 1'b0;
+    hold_fill(F1);
+    send_both(F1);
+    wait_fetches(1);
+    send_both(F1);
+    wait_cycles(8);
+    release_fill(F1, 1);
+    wait_idle(16);
+
+    // MC-L6 install with no eligible victim: every way holds a flow with queued events
+    case_start("MC-L6", 1'b0);
+    serve_planned = 1'b0;
+    foreach (case_flows[i]) begin
+      hold_fill(case_flows[i]);
+      send_both(case_flows[i]);
+      if (case_flows[i] != F0) begin
+        send_both(case_flows[i]);
+      end
+    end
+    wait_fetches(5);
+    foreach (case_flows[i]) begin
+      release_fill(case_flows[i], i + 1);
+    end
+    wait_idle(16);
+
+    // MC-L7 fetch across a core reset
+    case_start("MC-L7", 1'b0);
+    at_request(0, F1);
+    at_serve(3);
+    while (cycle < case_base + 12) begin
+      @(posedge clk);
+    end
+    serve_planned = 1'b0;
+    freeze_time_even();
+    core_reset(10);
+    wait_ready();
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_request(lane, F1, 64);
+    end
+    wait_idle(16);
+
+    for (int shift = -2; shift <= 0; shift++) begin
+      request_shift = shift;
+      // MC-P1 install ahead of replays
+      case_start($sformatf("MC-P1, shift %0d", shift), 1'b1);
+      at_request(0, F0);
+      at_request(3, F1);
+      at_serve(5);
+      at_request(6, F2);
+      at_fill(6, F0);
+      at_serve(8);
+      at_fill(9, F1);
+      at_serve(11);
+      at_fill(12, F2);
+      case_finish(30);
+
+      // MC-P2 miss in the fill's arrival cycle, with the fill one cycle either side too
+      for (int fill = 5; fill <= 7; fill++) begin
+        case_start($sformatf("MC-P2, F0 filled at %0d, shift %0d", fill, shift), 1'b0);
+        at_request(0, F3);
+        at_request(1, F0);
+        at_serve(3);
+        at_request(4, F0);
+        at_fill(4, F3);
+        at_serve(5);
+        at_fill(fill, F0);
+        case_finish(20);
+      end
+
+      // MC-P3 read two cycles behind a write
+      case_start($sformatf("MC-P3, shift %0d", shift), 1'b0);
+      at_request(0, F1);
+      at_request(1, F3);
+      at_serve(3);
+      at_fill(4, F1);
+      at_request(10, F1);
+      case_finish(24);
+
+      // MC-P4 bypass from the write buffer
+      case_start($sformatf("MC-P4, shift %0d", shift), 1'b0);
+      at_request(0, F3);
+      at_request(1, F1);
+      at_serve(3);
+      at_fill(4, F3);
+      at_serve(4);
+      at_fill(5, F1);
+      case_finish(24);
+
+      // MC-P5 full write buffer with a write arriving
+      case_start($sformatf("MC-P5, shift %0d", shift), 1'b0);
+      at_request(0, F3);
+      at_request(1, F0);
+      at_serve(3);
+      at_request(4, F0);
+      at_serve(4);
+      at_fill(5, F0);
+      at_fill(6, F3);
+      case_finish(24);
+
+      // MC-P6 install with no eligible victim, then everything served at once
+      case_start($sformatf("MC-P6, shift %0d", shift), 1'b0);
+      start = case_base + 6;
+      at_request(0, F0);
+      at_request(3, F1);
+      at_serve(5);
+      at_request(6, F2);
+      at_fill(6, F0);
+      case_finish(7);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (response_log[lane].size() < 3 || response_log[lane][response_log[lane].size()-1] > start + 64) begin
+          fail($sformatf("MC-P6: lane %0d answered the three requests %0d cycles after cycle 6",
+                         lane, response_log[lane][response_log[lane].size()-1] - start));
+        end
+      end
+
+      // MC-P7 two installs in one set, with no write-back
+      case_start($sformatf("MC-P7, shift %0d", shift), 1'b0);
+      start = cycle;
+      at_request(0, F3);
+      at_request(1, F2);
+      at_serve(3);
+      at_request(4, F0);
+      at_fill(4, F3);
+      at_serve(6);
+      at_fill(7, F2);
+      at_serve(7);
+      at_fill(8, F0);
+      case_finish(24);
+      if (writebacks_since(start) != 0) begin
+        fail($sformatf("MC-P7: %0d write-backs, expected none with free ways in the set", writebacks_since(start)));
+      end
+
+      // MC-P8 replay order
+      case_start($sformatf("MC-P8, shift %0d", shift), 1'b0);
+      at_request(0, F3);
+      at_request(1, F0);
+      at_serve(3);
+      at_request(4, F0);
+      at_fill(4, F3);
+      at_serve(5);
+      at_fill(6, F0);
+      case_finish(24);
+
+      // MC-P11 write buffer order
+      case_start($sformatf("MC-P11, shift %0d", shift), 1'b0);
+      at_request(0, F3);
+      at_request(1, F0);
+      at_serve(3);
+      at_fill(4, F3);
+      at_serve(4);
+      at_fill(5, F0);
+      at_request(12, F3);
+      at_request(14, F0);
+      at_request(17, F3);
+      case_finish(30);
+
+      // MC-P12 missed event applied once
+      case_start($sformatf("MC-P12, shift %0d", shift), 1'b0);
+      at_request(0, F3);
+      at_request(1, F2);
+      at_serve(3);
+      at_fill(4, F3);
+      case_finish(20);
+
+      // MC-P13 write-back ahead of a later fetch
+      case_start($sformatf("MC-P13, shift %0d", shift), 1'b1);
+      at_request(0, F3);
+      at_request(1, F0);
+      at_serve(3);
+      at_request(4, F1);
+      at_fill(4, F3);
+      at_serve(4);
+      at_fill(5, F0);
+      at_request(15, F2);
+      at_serve(16);
+      at_fill(17, F1);
+      at_serve(22);
+      at_fill(23, F2);
+      at_request(30, F0);
+      at_serve(33);
+      case_finish(40);
+    end
+    request_shift = 0;
+
+    // MC-P9 write-back and fetch queued in one cycle, with the CMU queue filled by misses in
+    // other sets; the queue's depth is not seen from the ports, so fills and offsets are swept
+    for (int filled = 1; filled <= 6; filled++) begin
+      for (int offset = 21; offset <= 26; offset++) begin
+        case_start($sformatf("MC-P9, %0d fetches waiting, F3 at %0d", filled, offset), 1'b1);
+        at_request(0, F0);
+        at_serve(3);
+        at_fill(4, F0);
+        at_request(11, F1);
+        at_serve(14);
+        at_request(15, F2);
+        at_fill(15, F1);
+        at_serve(18);
+        at_fill(19, F2);
+        for (int k = 0; k < filled; k++) begin
+          at_request(19 + k, {16'(16'h0A00 + k), 8'(100 + k)});
+        end
+        at_request(offset, F3);
+        case_finish(40);
+      end
+    end
+
+    // MC-P10 miss queue full: fourteen misses elsewhere hold entries with their fills withheld
+    case_start("MC-P10", 1'b0);
+    serve_planned = 1'b0;
+    for (int k = 0; k < MQ_ENTRIES - 2; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fill_plan[flow_key(lane, {16'(16'h0B00 + k), 8'(120 + k)})] = NEVER;
+        send_request(lane, {16'(16'h0B00 + k), 8'(120 + k)}, 64);
+      end
+    end
+    while (fetches_open[0] < MQ_ENTRIES - 2 || fetches_open[1] < MQ_ENTRIES - 2) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    case_base = cycle + 8;
+    serve_plan.delete();
+    serve_planned = 1'b1;
+    at_request(0, F3);
+    at_request(1, F2);
+    at_serve(3);
+    at_request(4, F0);
+    at_serve(4);
+    at_request(5, F3);
+    at_fill(5, F2);
+    at_fill(6, F3);
+    case_finish(30);
+
+    victim_rule = 1'b0;
+    evict(1'b1);
   endtask
 
   // random mix of every event kind, misses and backpressure; the pools overfill their sets,
