@@ -442,7 +442,7 @@ vertical centre line. Each lane has three bands.
        arbiter, sweeper, the two tag macros of the lane
    * - Middle
      - The eight data macros as four columns, each column one bank pair of two
-       macros stacked (84 um)
+       macros stacked 2.16 um apart (86.16 um)
    * - South
      - Operand select, rate pipeline, W stage, miss queue, CMU interface
 
@@ -453,9 +453,13 @@ their M4 pins face their channel. The south band lies below the channel mouths.
 The response returns north through the gap between the lane's two column
 pairs. The two tag macros sit against the north edge above the inner columns,
 one on each side of that gap, with their pins facing it. Along a row, the gap
-between two macros or between a macro and the core edge is either zero or at
-least 14 um plus the keep-outs, because a shorter row segment gets no well
-tap.
+between two macros or between a macro and the core edge is either covered by
+the keep-outs or at least 14 um plus the keep-outs, because a shorter row
+segment gets no well tap. Macros never abut, because the router's spacing
+rule for wide metal applies between their obstructions and to the pins next
+to a shared edge. The inner columns of the two lanes therefore stand 0.24 um
+apart at the centre line, and the two macros of a column one grid step of
+2.16 um apart, which keeps their pins on the M4 tracks.
 
 The configuration unit and the timebase sit at the east edge and the CNP port
 registers at the west edge.
@@ -521,9 +525,9 @@ so far have about 8,380 um2 of cells with scan flops, which gives a core of
 
 A lane's half is 131 um wide. Its four columns take 4 x 16.72 = 66.9 um and its
 two channels 40 um, which leaves 24 um for the gap between the column pairs
-and the margins. The middle band is 84 um tall. The north band is the 42 um
+and the margins. The middle band is 86.16 um tall. The north band is the 42 um
 height of a tag macro plus its keep-out and a few microns of rows, about 47 um,
-which leaves about 44 um for the south band.
+which leaves about 41 um for the south band.
 
 Scheduler port budget
 ---------------------

@@ -60,11 +60,13 @@ set tapped_gap [expr {$tapped_row_width + 2 * $macro_halo_x + 2 * $grid_x}]
 set lane_width [expr {$core_width / 2}]
 set spare [expr {$lane_width - 4 * $context_width - 2 * $channel_width}]
 
-# The lanes' inner columns abut at the centre line unless both that gap and the pair gap can hold tapped rows.
+# The lanes' inner columns stand a grid step apart at the centre line unless both that gap and the pair gap
+# can hold tapped rows. Flush, their wide obstructions break the spacing rule, and a step lies within both
+# keep-outs, so it holds no row.
 if {$spare >= 2 * $tapped_gap} {
   set centre_half_gap [expr {$tapped_gap / 2}]
 } else {
-  set centre_half_gap 0.0
+  set centre_half_gap $grid_x
 }
 set pair_gap [expr {$spare - $centre_half_gap}]
 
@@ -84,7 +86,11 @@ set column_orient {MY R0 MY R0}
 
 # bands: tags against the north edge, context columns below them
 set tag_y [snap_down [expr {$core_height - $tag_height - $macro_halo_y - $row_height}] $grid_y]
-set column_y [snap_down [expr {$tag_y - $tag_band_gap - 2 * $context_height}] $grid_y]
+# The two macros of a bank pair stand a grid step apart, because stacked flush the pins next to the seam
+# can only be reached over the other macro's obstruction.
+set stack_pitch [expr {$context_height + $grid_y}]
+set column_y [snap_down [expr {$tag_y - $tag_band_gap - $context_height - $stack_pitch}] $grid_y]
+set band_height [expr {$context_height + $stack_pitch}]
 
 # Lane 1 is the mirror image of lane 0, with every orientation flipped, so all pins still face a channel.
 proc place_mirrored {inst lane x y orient width} {
@@ -103,7 +109,7 @@ foreach lane {0 1} {
   foreach column {0 1 2 3} {
     foreach level {0 1} {
       set inst [lindex $context($lane) [expr {2 * $column + $level}]]
-      place_mirrored $inst $lane [lindex $column_x $column] [expr {$column_y + $level * $context_height}] \
+      place_mirrored $inst $lane [lindex $column_x $column] [expr {$column_y + $level * $stack_pitch}] \
         [lindex $column_orient $column] $context_width
     }
   }
@@ -118,7 +124,7 @@ foreach lane {0 1} {
 puts [format "macros: columns at %s um, channels %.2f um, pair gap %.2f um, centre gap %.2f um" \
   [join [lmap x $column_x {format %.2f $x}] " "] $channel_width $pair_gap [expr {2 * $centre_half_gap}]]
 puts [format "macros: south band %.2f um, middle band %.2f um, north band %.2f um" \
-  $column_y [expr {2 * $context_height}] [expr {$core_height - $column_y - 2 * $context_height}]]
+  $column_y $band_height [expr {$core_height - $column_y - $band_height}]]
 
 # The lane's copies of the parameters and of the time sit on its spine, in the pair gap halfway down the
 # middle band. Left free, the placer pulled lane 0's copies toward the configuration unit at the east edge
@@ -142,7 +148,7 @@ foreach lane {0 1} {
   if {$lane == 1} {
     set spine_x [expr {$core_width - $spine_x}]
   }
-  set spine_y [expr {$column_y + $context_height}]
+  set spine_y [expr {$column_y + $band_height / 2}]
   set x_low [expr {$core_x + [snap [expr {$spine_x - $side / 2}] $site_width]}]
   set y_low [expr {$core_y + [snap [expr {$spine_y - $side / 2}] $row_height]}]
   set x_high [expr {$x_low + [snap $side $site_width]}]

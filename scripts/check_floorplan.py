@@ -225,7 +225,7 @@ def check_macros(design, sizes, settings):
                 fail("keep-out", f"{name} lies inside a macro keep-out at ({x:.2f}, {y:.2f})")
                 break
 
-    # Along a row every gap next to a macro is zero or holds a tapped row, and the pin edge faces a channel.
+    # Along a row every gap next to a macro is covered by the keep-outs or holds a tapped row, and the pin edge faces a channel.
     for name, box in boxes.items():
         orient = macros[name][1][2]
         for side in ("west", "east"):
@@ -242,8 +242,10 @@ def check_macros(design, sizes, settings):
             nearest = max(neighbours) if side == "west" else min(neighbours)
             gap = abs(edge - nearest)
             to_macro = nearest not in (core[0], core[2])
-            needed = tapped + (2 if to_macro else 1) * keepouts
-            if 0.11 < gap < needed - 1e-6:
+            covered = (2 if to_macro else 1) * keepouts
+            needed = tapped + covered
+            # a gap that the keep-outs cover holds no row, so it needs no tap
+            if covered + 1e-6 < gap < needed - 1e-6:
                 fail("gaps", f"{name} leaves {gap:.2f} um to its {side}, under the {needed:.2f} um of a tapped row")
             pin_side = "west" if orient == "N" else "east"
             if side == pin_side and gap < needed - 1e-6:
