@@ -75,3 +75,64 @@ floorplan: $(PD_DIR)/4_pdn.odb
 place: $(PD_DIR)/5_place.odb $(PD_DIR)/5_place.png
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails early-place
+
+# clock tree, routing and fill
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+PD_TIMING := flow/timing.tcl $(PD_SDC) $(SLOW_LIBS) $(FAST_LIBS)
+
+$(PD_DIR)/6_cts.sha256: FORCE $(PD_DIR)/5_place.odb
+	$(call content_stamp,$(PD_DIR)/5_place.odb flow/cts.tcl $(PD_TIMING) $(PD_COMMON),$(PNR_VERSION))
+
+$(PD_DIR)/6_cts.odb $(PD_DIR)/6_cts.def &: $(PD_DIR)/6_cts.sha256
+	$(call pd_run,cts,6_cts)
+	grep -E '^(cts|worst|tns)|CTS-0901' $(PD_DIR)/cts.log || true
+
+$(PD_DIR)/final.sha256: FORCE $(PD_DIR)/6_cts.odb
+	$(call content_stamp,$(PD_DIR)/6_cts.odb flow/route.tcl $(PD_TIMING) $(PD_COMMON),$(PNR_VERSION))
+
+$(PD_DIR)/final.odb $(PD_DIR)/final.def $(PD_DIR)/final.spef &: $(PD_DIR)/final.sha256
+	$(call pd_run,route,final)
+	grep -E '^(worst|tns)|GRT-9010|GRT-9011|DRT-9910|Number of violations' $(PD_DIR)/route.log | tail -n 12 || true
+
+# GDS merged with the kit's cell layouts by KLayout; the SRAMs stay black boxes
+$(PD_DIR)/final_gds.sha256: FORCE $(PD_DIR)/final.def
+	$(call content_stamp,$(PD_DIR)/final.def flow/gds.py,$(shell klayout -v))
+
+$(PD_DIR)/final.gds: $(PD_DIR)/final_gds.sha256
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def_file=$(PD_DIR)/final.def -rd gds_file=$@ \
+	  > $(PD_DIR)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(PD_DIR)/gds.log; exit 1; }
+	grep '^gds:' $(PD_DIR)/gds.log
+
+$(PD_DIR)/final.png: $(PD_DIR)/final.def flow/image.tcl
+	PD_BUILD=$(PD_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen TMPDIR=/tmp openroad -exit -no_splash flow/image.tcl \
+	  > $(PD_DIR)/final_image.log 2>&1 || { tail -n 20 $(PD_DIR)/final_image.log; exit 1; }
+
+cts: $(PD_DIR)/6_cts.odb
+route: $(PD_DIR)/final.odb
+gds: $(PD_DIR)/final.gds $(PD_DIR)/final.png
+
+# hand-off views, each timing view from a session of its own corner
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RUN = PD_BUILD=$(PD_DIR) PD_SDC=$(PD_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(PD_DIR)/handoff_model.sdc TMPDIR=/tmp $(PNR_RUN)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.v .lef .sdc)
+
+$(HANDOFF_VIEWS) &: $(PD_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_STEP=views $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/views.log; exit 1; }
+
+$(PD_DIR)/handoff_model.sdc: $(HANDOFF_DIR)/$(TOP).sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PD_DIR)/final.odb $(PD_DIR)/final.spef $(PD_DIR)/handoff_model.sdc flow/handoff.tcl
+	HANDOFF_STEP=$* $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(PD_DIR)/final.gds
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(PD_DIR)/final.spef
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).gds \
+         $(HANDOFF_DIR)/$(TOP).spef
+
+.PHONY: cts route gds handoff

@@ -1,0 +1,257 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
+read_corner_libraries
+open_stage 5_place
+
+read_sdc $::env(PD_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# SRAM clock pins off the tree
+# Left on the clock, the twenty SRAMs get a tree of their own that reaches them well ahead of their
+# registers. Their pins wait off the tree and join the register tree once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "[$inst getName] is not clocked by clk"
+  }
+  $pin disconnect
+  lappend macros $inst
+}
+
+# centre buffer
+# The die centre lies between the abutting inner columns of the two lanes, so the buffer that the root
+# feeds stands on the centre line just north of the middle band, and the lanes branch from there.
+set band_top 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq $context_master} {
+    set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
+  }
+}
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {$band_top / double($dbu) + $macro_halo_y + 0.5}]
+set centre [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk -location [list $centre_x $centre_y] \
+  -buffer_name clk_centre -net_name clk_centre]
+detailed_placement
+set_dont_touch [get_cells [$centre getName]]
+puts [format "cts: centre buffer %s at (%.2f %.2f) um" [$centre getName] {*}[lmap value [$centre getLocation] {expr {$value / double($dbu)}}]]
+
+# tree on SLVT buffers
+# The slew aim is higher than the builder's own, because each level it saves takes about 35 ps off the
+# insertion delay. A BUFx12f root gave a mean insertion delay 14 ps shorter than a BUFx24, whose input
+# load slows the port's driver.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 30 -max_slew 55 -apply_ndr none
+report_cts
+
+# SRAMs on the register tree
+# Each SRAM gets a buffer of the size of its nearest leaf buffer, fed from that leaf's input, so that it is
+# clocked at the level of the registers around it. Leaves behind a clock gate or on tb_clk are passed over.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc from_clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      if {[from_clock_port $output]} {
+        lappend leaves $inst
+      }
+      break
+    }
+  }
+}
+set index 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest NULL
+  set distance inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set span [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$span < $distance} {
+      set distance $span
+      set nearest $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s beside %s, %.1f um away" [$inst getName] [$buffer getName] [$nearest getName] \
+    [expr {$distance / double($dbu)}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# scheduler port registers a level ahead
+# The specification holds the insertion delay of the sch port registers to 250 ps at the slow corner, about
+# a buffer level under the tree's mean, and their arrival to within 5% of the period of that mean. Each leaf
+# buffer that clocks such registers gets a BUFx8 twin, fed from the net one level up, which takes those
+# registers over. Two levels up would clock them about 60 ps ahead of the mean, and a BUFx12f twin about
+# 58 ps. The port registers are found
+# as the clock report finds them, through combinational cells from the sch ports.
+proc is_register {master} {
+  return [regexp {^(SDF|DFF)} [$master getName]]
+}
+
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[string match sch* [$bterm getName]]} {
+    lappend queue [list [$bterm getIoType] [$bterm getNet]]
+  }
+}
+set seen [dict create]
+set port_registers [dict create]
+for {set next 0} {$next < [llength $queue]} {incr next} {
+  lassign [lindex $queue $next] direction net
+  if {$net eq "NULL" || [dict exists $seen $direction,[$net getName]]} {
+    continue
+  }
+  dict set seen $direction,[$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_register $master]} {
+      dict set port_registers [$inst getName] $inst
+    } elseif {![$master isBlock] && ![regexp {^ICG} [$master getName]]} {
+      foreach other [$inst getITerms] {
+        if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [list $direction [$other getNet]]
+        }
+      }
+    }
+  }
+}
+
+# one twin for each leaf
+set by_leaf [dict create]
+foreach inst [dict values $port_registers] {
+  set pin [$inst findITerm CLK]
+  dict lappend by_leaf [[driver_of [$pin getNet]] getName] $pin
+}
+set index 0
+set moved 0
+dict for {leaf_name pins} $by_leaf {
+  set leaf [$block findInst $leaf_name]
+  set parent [driver_of [[$leaf findITerm A] getNet]]
+  if {![regexp {^BUF} [[$leaf getMaster] getName]] || $parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+    puts "cts: [llength $pins] sch port registers under $leaf_name stay on their leaf"
+    continue
+  }
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_sch_$index]
+  set net [odb::dbNet_create $block clknet_sch_$index]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$parent findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    incr moved
+  }
+  $twin setLocation {*}[$leaf getLocation]
+  $twin setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+puts "cts: $moved sch port registers on $index twins one level up"
+
+# timebase tree
+# The tree builder can leave a clock of a few registers without a buffer, so such a clock gets one here.
+set timebase_buffers 0
+foreach iterm [[[$block findBTerm tb_clk] getNet] getITerms] {
+  if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    incr timebase_buffers
+  }
+}
+if {$timebase_buffers == 0} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net tb_clk -buffer_name tb_clk_root -net_name tb_clk_root
+  detailed_placement
+  puts "cts: tb_clk had no tree and got a root buffer"
+}
+
+# non-default rule on the trunk
+# Nets between clock buffers get double spacing. The kit's width tables have no step at twice the least
+# width, so a wider rule would fall back to tapered wire. Leaf nets keep the default rule, because there are
+# several hundred of them among the densest logic.
+create_ndr -name clock_trunk -spacing *2
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "cts: $trunk trunk nets on the clock_trunk rule"
+
+# timing against the built tree
+# Read again with this flag set, the port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(PD_SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+save_stage 6_cts
+
+estimate_parasitics -placement
+report_stage 6_cts

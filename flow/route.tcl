@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
+read_corner_libraries
+open_stage 6_cts
+
+set ::clock_tree_built 1
+read_sdc $::env(PD_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# global route
+# Every layer keeps a quarter of its tracks for detailed routing, except M6, where the supply straps already
+# block tracks. With a quarter there too, 124 gcell edges on M6 ended over the adjusted capacity.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M6 0.1
+global_route -congestion_report_file $build_dir/7_global_route_congestion.rpt -verbose
+
+# repair on global routes, then the routes of what changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/7_global_route_congestion.rpt
+check_placement
+global_connect
+save_stage 7_global_route
+
+estimate_parasitics -global_routing
+report_stage 7_global_route
+
+# A layout that misses setup by more than 5% of the period at global route does not go on to detailed
+# routing, whose slack has come out within a few tens of picoseconds of this figure.
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < -55} {
+  error [format "setup slack %.1f ps at global route, over 5%% of the period short" $setup_slack]
+}
+
+# antennas
+# The kit's technology LEF has no antenna rules, so the check finds nothing and the repair does not run.
+if {[check_antennas -report_file $build_dir/7_antennas.rpt] > 0} {
+  repair_antennas -jumper_only
+}
+
+# filler cells
+# Fill goes in before detailed routing, so that the router sees the decap cells' M1 shapes. Each threshold
+# voltage needs fill of its own, because the implant layers must run on unbroken.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# detailed route
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/7_route_drc.rpt -verbose 1
+save_stage final
+
+# Extraction drops the router's patches from the database in memory, so it follows the save.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+report_stage final
