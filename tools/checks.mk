@@ -7,7 +7,9 @@ CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # layouts that the checks read; the chains are stitched at placement
 PLACED_DEF ?= $(PD_DIR)/5_place.def
-CLOCK_TREE_DEF ?= $(PD_DIR)/6_cts.def
+# The routed layout with its extracted parasitics is the default, because placement estimates price clock
+# wires at the platform's 51 ohm/um and read the tree about 100 ps slower than extraction.
+CLOCK_TREE_DEF ?= $(PD_DIR)/final.def
 FINAL_DEF ?= $(PD_DIR)/final.def
 SCAN_CHAINS ?= $(PD_DIR)/scan_chains.tsv
 
@@ -127,7 +129,7 @@ done; \
 exit $$status
 endef
 
-CLOCK_SPEF ?=
+CLOCK_SPEF ?= $(PD_DIR)/final.spef
 clock-report:
 	$(call need,$(CLOCK_TREE_DEF))
 	$(call clock_report,$(CLOCK_TREE_DEF),$(CHECKS_DIR)/clock)
