@@ -31,9 +31,8 @@ module velella_rp_tb;
     end
   end
 
-  // tb_clk runs freely at 6.4 ns, or is stopped and stepped by the tests
-  // steps run at 1 ns to cover microseconds in few core cycles; the toggle still changes
-  // only every 156 steps, far apart for the synchronizer
+  // tb_clk runs freely at 6.4 ns, or is stopped and stepped by the tests. Steps take 1 ns so
+  // that a microsecond costs few core cycles; the toggle still changes only every 156 steps.
   bit   tb_running = 1'b1;
   int   tb_steps = 0;
   bit   tb_idle = 1'b0;
@@ -317,7 +316,7 @@ module velella_rp_tb;
   logic [23:0] cnp_queue [LANES][$];
   fill_t       cmu_pending [LANES][$];
 
-  // counts since the last core reset, by lane
+  // logs and counts since the last core reset, by lane
   longint response_log [LANES][$];
   longint grant_log [LANES][$];
   longint cnp_log [LANES][$];
@@ -327,11 +326,10 @@ module velella_rp_tb;
   int     fetches_open [LANES];
   int     fetches_peak [LANES];
   int     cnps_done [LANES];
-  longint cmu_last_activity [LANES];
   longint isolated_worst = 0;
   int     isolated_count = 0;
-  int     granted_count [int unsigned];
   int     totals [LANES][5];
+  int     granted_count [int unsigned];
   int     same_cycle_pairs [LANES];
   bit     cfg_in_ready_fell = 1'b0;
   bit [1:0] first_ready_pending = '0;
@@ -962,11 +960,12 @@ module velella_rp_tb;
     end
   endfunction
 
+  // the memory unit stores a write-back and reads the context for a fetch when it takes the
+  // request, so a core reset drops only the fills that it has not sent
   function automatic void on_cmu_request(int lane, logic write, logic [23:0] flow, context_t data);
     rp_flow record;
     fill_t fill;
     record = flow_of(lane, flow);
-    cmu_last_activity[lane] = cycle;
     if (write) begin
       writeback_log[lane].push_back(cycle);
       totals[lane][LOG_WRITEBACK]++;
