@@ -746,6 +746,16 @@ module velella_rp_tb;
     cfg_out_ready = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       next_tag[lane] = 8'h00;
+      same_cycle_pairs[lane] = 0;
+      fetches_peak[lane] = 0;
+      fetches_open[lane] = 0;
+      requests_open[lane] = 0;
+      cnps_done[lane] = 0;
+      timers_read[lane] = 0;
+      timers_read_cycle[lane] = 0;
+      for (int i = 0; i < 5; i++) begin
+        totals[lane][i] = 0;
+      end
       sch_gap[lane] = 0;
       cnp_gap[lane] = 0;
       fill_gap[lane] = 0;
