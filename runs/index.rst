@@ -1,11 +1,15 @@
 Layout runs
 ===========
 
-Each row is one placement of the synthesized netlist, judged at the slow corner (SS, 0.63 V, 100 C) with the
-functional constraints, ideal clocks, placement parasitics, scan flops, clock gates, 5% derates and the setup
-and hold uncertainty. Hold is the worst hold slack with ideal clocks. Overflow is the total of the trial global
-route. No run reached detailed routing, so no DRC count exists yet. Area is the design area of all cells, taps
-and macros. The netlist column gives its standard-cell area with scan flops, which identifies the synthesis run.
+Each row is one layout of the synthesized netlist. Rows up to run 04 stop at placement and are judged at the
+slow corner (SS, 0.63 V, 100 C) with ideal clocks and placement parasitics. From run 05 on, the clocks are
+propagated, setup is judged at the slow corner and hold at the fast one (FF), on global-route estimates at
+global route and on extracted parasitics after detailed routing, in both modes where the row says so. Every
+row has the functional constraints, scan flops, clock gates, 5% derates and the setup and hold uncertainty.
+Overflow is counted by the trial or final global route against the capacity left after the reserve for
+detailed routing. The DRC count is the router's violations left after detailed routing, and for a sign-off
+row also the deck's. Area is the design area of all cells, taps and macros, without fill. The netlist column
+gives its standard-cell area with scan flops, which identifies the synthesis run.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +104,42 @@ and macros. The netlist column gives its standard-cell area with scan flops, whi
      - 0
      - not run
      - 21,671
+   * - 05 first route, macros flush
+     - 8,380
+     - detailed route
+     - +21.8 at global route
+     - 0
+     - +8.6 at global route
+     - 127 edges
+     - 102
+     - 22,081
+   * - 06 routed tree, BUFx24 root, no twins
+     - 8,380
+     - detailed route, extracted
+     - +34.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 22,146
+   * - 05 and 06 as committed, macros apart
+     - 8,380
+     - GDS, extracted
+     - +34.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 22,155
+   * - 07 first sign-off of that layout
+     - 8,380
+     - sign-off
+     - +45.9
+     - 0
+     - +7.9, shift -34.7
+     - 0
+     - 0 and 0
+     - 22,155
 
 Records
 -------
@@ -108,3 +148,6 @@ Records
 - Run 02: placement density
 - Run 03: parameter copies on the lane's spine
 - Run 04: scheduler output registers at the north edge
+- Run 05: first routes, macro seams and strap vias
+- Run 06: clock tree and the scheduler ports' insertion delay
+- Run 07: first whole sign-off
