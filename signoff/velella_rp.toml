@@ -1,5 +1,7 @@
 include = "signoff/velella_rp.limits.toml"
 design = "design.json"
+# the layout holds about 180,000 instances with its fill, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/synth/velella_rp.v"
