@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include model/model.mk
+include eco/eco.mk
 
 # checks that run on every landing
 signoff-ci:

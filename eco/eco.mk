@@ -1,0 +1,134 @@
+include tools/eco.mk
+
+# ECO revisions, each a copy of rtl/ and tb/ with its patches applied. ECO 2 carries ECO 1, and its layout
+# change is made on ECO 1's routed database.
+ECO_REVISIONS := eco1 eco2
+ECO_PATCHES_eco1 := eco/eco1_rounding.patch eco/eco1_bench.patch
+ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_cnp_precedence.patch eco/eco2_bench.patch
+ECO_PREVIOUS_eco1 := base
+ECO_PREVIOUS_eco2 := eco1
+ECO_START_eco1 := $(PD_DIR)/final
+ECO_START_eco2 := $(BUILD)/eco1/pd/final
+
+# the bench run that holds each revision's new directed case, and the failure it gives before the change
+ECO_CASE_eco1 := +test=rate
+ECO_CASE_MISS_eco1 := rounded cut
+ECO_CASE_eco2 := +test=hazards
+ECO_CASE_MISS_eco2 := did not go ahead
+
+ECO_CELL_LIMIT := 200
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
+ECO_SOLVER := z3 -in -smt2
+
+# The base is synthesized again for the choices that the revisions follow. Its cells and connections must be
+# those of the netlist that was laid out; the list of wires may come out in another order.
+ECO_BASE_DIR := $(BUILD)/eco_base
+
+$(ECO_BASE_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(ECO_SYNTH_SCRIPTS) constraints/func.sdc $(SLOW_LIBS),$(TOP) $(MQ_DEPTH) $(SYNTH_EFFORT) $(ECO_SYNTH_VERSION))
+
+$(ECO_BASE_DIR)/choices.txt: $(ECO_BASE_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	$(call run_eco_synthesis,$(ECO_BASE_DIR),$(RTL_FILES),)
+	grep -v '^  wire ' $(ECO_BASE_DIR)/$(TOP).v > $(ECO_BASE_DIR)/cells.v
+	grep -v '^  wire ' $(SYNTH_NETLIST) > $(ECO_BASE_DIR)/laid_out_cells.v
+	cmp -s $(ECO_BASE_DIR)/cells.v $(ECO_BASE_DIR)/laid_out_cells.v || { echo "the base RTL no longer gives the netlist that was laid out"; exit 1; }
+
+# the design description of a revision with paths from its own folder, for the bench script
+define eco_local_design
+python3 -c 'import json, sys; text = open(sys.argv[1]).read(); print(text.replace(sys.argv[2] + "/", ""), end="")' \
+  designs/$(TOP)_$(1).json $(BUILD)/$(1) > $(BUILD)/$(1)/design.json
+endef
+
+define eco_revision
+ECO_RTL_$(1) = $$(addprefix $(BUILD)/$(1)/,$$(RTL_FILES))
+
+# patched copies
+$(BUILD)/$(1)/sources.sha256: FORCE
+	$$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES_$(1)) designs/$(TOP)_$(1).json,$(1))
+
+$(BUILD)/$(1)/sources.done: $(BUILD)/$(1)/sources.sha256
+	rm -rf $(BUILD)/$(1)/rtl $(BUILD)/$(1)/tb $$@
+	mkdir -p $(BUILD)/$(1)
+	cp -r rtl tb $(BUILD)/$(1)/
+	for patch in $(ECO_PATCHES_$(1)); do \
+	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(BUILD)/$(1) -i $(CURDIR)/$$$$patch || exit 1; \
+	done
+	$$(call eco_local_design,$(1))
+	ln -sfn $(CURDIR)/scripts $(BUILD)/$(1)/scripts
+	touch $$@
+
+# every bench run on the revision
+$(BUILD)/$(1)/bench/passed: $(BUILD)/$(1)/sources.done tools/bench.sh
+	rm -f $$@
+	cd $(BUILD)/$(1) && TMPDIR=/tmp sh $(CURDIR)/tools/bench.sh bench
+	touch $$@
+
+# The new directed case must fail on the RTL before the change, with the revision's testbench.
+$(BUILD)/$(1)/before/failed: $(BUILD)/$(1)/sources.done tools/bench.sh
+	rm -rf $(BUILD)/$(1)/before
+	mkdir -p $(BUILD)/$(1)/before
+	cp -r $(BUILD)/$(1)/tb $(BUILD)/$(1)/before/
+	if [ $(ECO_PREVIOUS_$(1)) = base ]; then cp -r rtl $(BUILD)/$(1)/before/; else cp -r $(BUILD)/$(ECO_PREVIOUS_$(1))/rtl $(BUILD)/$(1)/before/; fi
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = [sys.argv[2]]; print(json.dumps(design, indent=2))' \
+	  $(BUILD)/$(1)/design.json "$(ECO_CASE_$(1))" > $(BUILD)/$(1)/before/design.json
+	ln -sfn $(CURDIR)/scripts $(BUILD)/$(1)/before/scripts
+	cd $(BUILD)/$(1)/before && if TMPDIR=/tmp sh $(CURDIR)/tools/bench.sh bench; then echo "the new case passes before the change"; exit 1; fi
+	grep -h "ERROR cycle" $(BUILD)/$(1)/before/bench/*.log | grep "$(ECO_CASE_MISS_$(1))" | head -n 4
+	grep -q "$(ECO_CASE_MISS_$(1))" $(BUILD)/$(1)/before/bench/*.log
+	touch $$@
+
+# synthesis, following the base's choices
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE $(BUILD)/$(1)/sources.done $(ECO_BASE_DIR)/choices.txt
+	$$(call content_stamp,$$(ECO_RTL_$(1)) $(ECO_SYNTH_SCRIPTS) constraints/func.sdc $(ECO_BASE_DIR)/choices.txt,$(TOP) $(MQ_DEPTH) $(SYNTH_EFFORT) $$(ECO_SYNTH_VERSION))
+
+$(BUILD)/$(1)/synth/$(TOP).v: $(BUILD)/$(1)/synth/inputs.sha256 $(ECO_BASE_DIR)/choices.txt
+	$$(call run_eco_synthesis,$(BUILD)/$(1)/synth,$$(ECO_RTL_$(1)),$(ECO_BASE_DIR)/choices.txt)
+
+# the netlist of the routed database that the change starts from
+$(BUILD)/$(1)/start.v: $(ECO_START_$(1)).def
+	$$(call layout_netlist,$(ECO_START_$(1)).def,$$@)
+
+# gates to add and pins to rewire in the layout, and the netlist that the layout will hold
+$(BUILD)/$(1)/patch.txt $(BUILD)/$(1)/patched.v &: $(BUILD)/$(1)/synth/$(TOP).v $(BUILD)/$(1)/start.v scripts/eco_diff.py
+	python3 scripts/eco_diff.py --old $(BUILD)/$(1)/start.v --new $(BUILD)/$(1)/synth/$(TOP).v \
+	  $(addprefix --lib ,$(SLOW_LIBS)) --prefix $(1)_ --inserted 'scan_out*' --solver "$(ECO_SOLVER)" \
+	  --limit $(ECO_CELL_LIMIT) --patch $(BUILD)/$(1)/patch.txt --netlist $(BUILD)/$(1)/patched.v \
+	  > $(BUILD)/$(1)/patch.log || { cat $(BUILD)/$(1)/patch.log; exit 1; }
+	cat $(BUILD)/$(1)/patch.log
+
+# that netlist proved equal to the revision's RTL, by the project's equivalence rule in a make of its own
+$(BUILD)/$(1)/patch_proved: $(BUILD)/$(1)/patched.v
+	rm -f $$@
+	$(MAKE) --no-print-directory RTL_FILES="$$(ECO_RTL_$(1))" EQUIV_NETLIST=$(BUILD)/$(1)/patched.v \
+	  EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_DIR=$(BUILD)/$(1)/equiv EQUIV_REMOVE_PORTS=scan_out \
+	  $(BUILD)/$(1)/equiv/passed
+	touch $$@
+
+# the change made on the routed database
+$(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.def $(BUILD)/$(1)/pd/final.spef &: $(ECO_START_$(1)).odb \
+    $(BUILD)/$(1)/patch.txt $(BUILD)/$(1)/patch_proved flow/eco.tcl $(PD_COMMON) $(PD_TIMING)
+	mkdir -p $(BUILD)/$(1)/pd
+	PD_BUILD=$(BUILD)/$(1)/pd PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) ECO_START=$(ECO_START_$(1)).odb \
+	ECO_PATCH=$(BUILD)/$(1)/patch.txt ECO_PREFIX=$(1)_ ECO_CHAINS=$(dir $(ECO_START_$(1)))scan_chains.tsv TMPDIR=/tmp \
+	  $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/pd/eco.log 2>&1 || { rm -f $(BUILD)/$(1)/pd/final.odb; tail -n 20 $(BUILD)/$(1)/pd/eco.log; exit 1; }
+	grep -E '^(eco|worst|tns)|DRT-9910|Number of violations' $(BUILD)/$(1)/pd/eco.log | tail -n 12 || true
+
+$(BUILD)/$(1)/pd/final.gds: $(BUILD)/$(1)/pd/final.def flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/pd/final.def -rd gds_file=$$@ \
+	  > $(BUILD)/$(1)/pd/gds.log 2>&1 || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/pd/gds.log; exit 1; }
+
+$(1)-sources: $(BUILD)/$(1)/sources.done
+$(1)-bench: $(BUILD)/$(1)/bench/passed $(BUILD)/$(1)/before/failed
+$(1)-synth: $(BUILD)/$(1)/synth/$(TOP).v
+$(1)-patch: $(BUILD)/$(1)/patch_proved
+$(1)-layout: $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.gds
+$(1): $(1)-bench $(1)-patch $(1)-layout
+
+.PHONY: $(1)-sources $(1)-bench $(1)-synth $(1)-patch $(1)-layout $(1)
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+eco: $(ECO_REVISIONS)
+
+.PHONY: eco
