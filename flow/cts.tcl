@@ -13,6 +13,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
+# port buffers
+# Placement buffers every port but those under case analysis in the functional mode, which leaves the scan
+# inputs bare. Each port that still meets a cell other than a buffer gets a buffer at its pin.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk tb_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location $location \
+    -buffer_name port_buffer -net_name port_net
+  lappend port_buffers [$bterm getName]
+}
+if {[llength $port_buffers] > 0} {
+  detailed_placement
+}
+puts "cts: [llength $port_buffers] ports got a buffer: [lsort -dictionary $port_buffers]"
+
 # SRAM clock pins off the tree
 # Left on the clock, the twenty SRAMs get a tree of their own that reaches them well ahead of their
 # registers. Their pins wait off the tree and join the register tree once it is built.
@@ -30,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # centre buffer
-# The die centre lies between the abutting inner columns of the two lanes, so the buffer that the root
+# The die centre lies between the inner columns of the two lanes, so the buffer that the root
 # feeds stands on the centre line just north of the middle band, and the lanes branch from there.
 set band_top 0
 foreach inst $macros {
@@ -243,7 +272,7 @@ puts "cts: $trunk trunk nets on the clock_trunk rule"
 # timing against the built tree
 # Read again with this flag set, the port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(PD_SDC)
+read_modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

@@ -4,7 +4,7 @@ PD_DIR := $(BUILD)/pd
 PD_NETLIST ?= $(SYNTH_NETLIST)
 PD_SDC ?= constraints/func.sdc
 PD_COMMON := flow/common.tcl flow/settings.tcl
-PD_RUN = PD_BUILD=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) TMPDIR=/tmp $(PNR_RUN)
+PD_RUN = PD_BUILD=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) TMPDIR=/tmp $(PNR_RUN)
 
 # Each stage reads the previous stage's database and writes its own database and DEF. The stamp rule
 # follows the previous stage, so that it sums that stage's new database. A failed stage loses its
@@ -78,7 +78,8 @@ place: $(PD_DIR)/5_place.odb $(PD_DIR)/5_place.png
 
 # clock tree, routing and fill
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
-PD_TIMING := flow/timing.tcl $(PD_SDC) $(SLOW_LIBS) $(FAST_LIBS)
+PD_SHIFT_SDC ?= constraints/shift.sdc
+PD_TIMING := flow/timing.tcl $(PD_SDC) $(PD_SHIFT_SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
 $(PD_DIR)/6_cts.sha256: FORCE $(PD_DIR)/5_place.odb
 	$(call content_stamp,$(PD_DIR)/5_place.odb flow/cts.tcl $(PD_TIMING) $(PD_COMMON),$(PNR_VERSION))

@@ -4,7 +4,7 @@ read_corner_libraries
 open_stage 6_cts
 
 set ::clock_tree_built 1
-read_sdc $::env(PD_SDC)
+read_modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells

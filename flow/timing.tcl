@@ -9,6 +9,20 @@ proc read_corner_libraries {} {
   }
 }
 
+# Both modes are timed, each at both corners, so that repair also sees the shift paths from the scan inputs.
+# The functional constraints leave scan_in under case analysis.
+proc read_modes {} {
+  set_mode func
+  read_sdc $::env(PD_SDC)
+  set_mode shift
+  read_sdc $::env(PD_SHIFT_SDC)
+  if {[lsearch [lmap scene [sta::scenes] {$scene name}] shift_slow] < 0} {
+    define_scene shift_slow -mode shift -liberty $::slow_libs
+    define_scene shift_fast -mode shift -liberty [lmap lib $::slow_libs {string map {_SS_ _FF_} $lib}]
+  }
+  set_mode func
+}
+
 # summary to the log and the report, then the worst paths of each corner
 proc report_stage {name} {
   with_output_to_variable summary {
