@@ -140,6 +140,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 0
      - 0 and 0
      - 22,155
+   * - 08 scan inputs buffered, both modes repaired
+     - 8,380
+     - sign-off of slack and electrical
+     - +34.9
+     - 0
+     - +5.1
+     - 2 edges
+     - 0 (router)
+     - 22,173
 
 Records
 -------
@@ -151,3 +160,4 @@ Records
 - Run 05: first routes, macro seams and strap vias
 - Run 06: clock tree and the scheduler ports' insertion delay
 - Run 07: first whole sign-off
+- Run 08: scan input buffers and shift hold
