@@ -490,7 +490,7 @@ def rectify(old, old_order, old_value, new, new_value, library, compiled, change
             fit = MASK
             for cell, pin in sinks:
                 net = old.inputs[cell][pin] if cell != "-" else pin
-                wanted = new_value[new.inputs[cell][pin]] if cell != "-" else new_value[pin]
+                wanted = new_value[new_pin_net(new, cell, pin)] if new_pin_net(new, cell, pin) else old_value[net]
                 fit &= ~(value.get(net, old_value[net]) ^ wanted) & MASK
             fits.append(fit)
         if fits[0] | fits[1] != MASK:
@@ -539,6 +539,13 @@ def sinks(netlist, gates):
                         reached.add(reader)
         found[name] = reached
     return found
+
+
+def new_pin_net(new, cell, pin):
+    """the net on a pin in the new netlist; None for a pin that only layout has, such as a scan input"""
+    if cell == "-":
+        return pin
+    return new.inputs.get(cell, {}).get(pin)
 
 
 def patched_term(prover, old, target, gates, replacement, sink):
@@ -775,8 +782,9 @@ def main():
             if cost >= sum(1 for _ in covered) * 2 and cost > 4:
                 continue
             replacement = prover.old_term(net) if source == "old" else term_of(net)
-            if not all(prover.equal(patched_term(prover, old, target, gates, replacement, sink),
-                                    term_of(new.inputs[sink[0]][sink[1]] if sink[0] != "-" else sink[1]))
+            wanted = {sink: term_of(new_pin_net(new, *sink)) if new_pin_net(new, *sink) else
+                      prover.old_term(old.inputs[sink[0]][sink[1]]) for sink in target_sinks}
+            if not all(prover.equal(patched_term(prover, old, target, gates, replacement, sink), wanted[sink])
                        for sink in sorted(target_sinks)):
                 continue
             taken_sinks |= target_sinks
