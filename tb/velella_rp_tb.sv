@@ -2360,6 +2360,21 @@ module velella_rp_tb;
         end
       end
     end
+    // with nothing else to issue, one sweep takes exactly 1024 cycles at an interval of 1
+    wait_idle(16);
+    cfg_read_now(16'h0103, value);
+    timers_after[0] = value;
+    cfg_read_now(16'h0113, value);
+    timers_after[1] = value;
+    wait_cycles(8192);
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg_read_now(16'(16'h0103 + 16 * lane), value);
+      if (value - timers_after[lane] < 7 || value - timers_after[lane] > 9) begin
+        fail($sformatf("lane %0d completed %0d timer events on its one valid way in 8192 idle cycles at an interval of 1, expected 8",
+                       lane, value - timers_after[lane]));
+      end
+    end
+
     cfg_write_now(16'h0018, 0);
     wait_idle(100);
     cfg_read_now(16'h0103, value);
@@ -2584,7 +2599,7 @@ module velella_rp_tb;
       c.tstage = 2;
       c.bstage = 4;
       preset(lane, {16'h0012, 8'd12}, c);
-      c.tstage = 6;
+      c.tstage = 5;
       preset(lane, {16'h0013, 8'd13}, c);
       c.rt = 399900;
       c.rc = 420000;
