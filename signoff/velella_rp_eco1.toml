@@ -39,6 +39,13 @@ from = ["rst_n", "tb_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at their pins and enter three-flop synchronizers in their own domains"
 
+# the header's bits 47:24 are a zero field, and no writable register is wider than 24 bits,
+# so these bits of every word are ignored as the register map states
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]", "cfg_in_data[28]", "cfg_in_data[29]", "cfg_in_data[30]", "cfg_in_data[31]", "cfg_in_data[32]", "cfg_in_data[33]", "cfg_in_data[34]", "cfg_in_data[35]", "cfg_in_data[36]", "cfg_in_data[37]", "cfg_in_data[38]", "cfg_in_data[39]", "cfg_in_data[40]", "cfg_in_data[41]", "cfg_in_data[42]", "cfg_in_data[43]", "cfg_in_data[44]", "cfg_in_data[45]", "cfg_in_data[46]", "cfg_in_data[47]"]
+reason = "reserved field of the management stream: zero in a header and beyond every writable register in a data word"
+
 # rate-cut rounding, made on the base's routed database: pins, outline and clock tree stay, and no cell of
 # the base moves or goes
 [frozen]
