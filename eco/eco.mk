@@ -21,7 +21,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
 ECO_SOLVER := z3 -in -smt2
 
 # The base is synthesized again for the choices that the revisions follow. Its cells and connections must be
-# those of the netlist that was laid out; the list of wires may come out in another order.
+# those of the netlist that was laid out. Only the list of wires may come out in another order.
 ECO_BASE_DIR := $(BUILD)/eco_base
 
 $(ECO_BASE_DIR)/inputs.sha256: FORCE
