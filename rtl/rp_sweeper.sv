@@ -15,20 +15,30 @@ module rp_sweeper
   logic [9:0] position;
   logic [5:0] age;
   logic due;
+  logic [15:0] gap_held;
+  logic held_due;
+  logic stepped_due;
+  logic due_next;
   logic start;
 
   // set bits 1:0 change fastest, so consecutive timer events use different bank pairs
   assign set = {position[9:4], position[1:0]};
   assign way = position[3:2];
 
-  // the gap runs while an event waits, so a late issue is made up by the next one
-  assign due = interval != 16'd0 && gap >= interval - 16'd1;
+  // The gap runs while an event waits, so a late issue is made up by the next one. Due is registered a
+  // cycle ahead to keep the parameter copy off the arbiter's grant, and a new interval therefore takes
+  // effect one cycle later.
   assign start = due && (!valid || pop);
+  assign gap_held = due ? gap : gap + 16'd1;
+  assign held_due = gap >= interval - 16'd1;
+  assign stepped_due = gap + 16'd1 >= interval - 16'd1;
+  assign due_next = start ? interval == 16'd1 : interval != 16'd0 && (due ? held_due : stepped_due);
   assign urgent = (age == 6'd63);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 1'b0;
+      due <= interval == 16'd1;
       gap <= '0;
       position <= '0;
       age <= '0;
@@ -39,10 +49,12 @@ module rp_sweeper
         valid <= 1'b0;
       end
 
+      due <= due_next;
+
       if (start) begin
         gap <= '0;
       end else if (!due) begin
-        gap <= gap + 16'd1;
+        gap <= gap_held;
       end
 
       if (pop) begin
