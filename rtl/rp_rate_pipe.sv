@@ -30,11 +30,12 @@ module rp_rate_pipe
   logic x1_cnp;
   logic x1_timer;
   logic [40:0] refill_sum;
-  logic [35:0] cut_sum;
-  // column 0 is down to one bit before the last 3:2 level, so the two low carry bits are zero and not registered
+  logic [36:0] cut_sum;
+  // Column 0 is down to one bit before the refill tree's last 3:2 level, so its two low carry bits are zero
+  // and not registered. Bit 0 of the cut's carry row is zero.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] refill_carry;
-  logic [35:0] cut_carry;
+  logic [36:0] cut_carry;
   /* verilator lint_on UNUSEDSIGNAL */
   logic byte_step;
   logic [16:0] bytes_next;
@@ -54,8 +55,8 @@ module rp_rate_pipe
   logic [19:0] x2_time;
   logic [40:0] x2_refill_sum;
   logic [40:2] x2_refill_carry;
-  logic [35:0] x2_cut_sum;
-  logic [35:2] x2_cut_carry;
+  logic [36:0] x2_cut_sum;
+  logic [36:1] x2_cut_carry;
   logic [15:0] x2_alpha_decayed;
   logic x2_step;
   logic [16:0] x2_bytes;
@@ -69,7 +70,8 @@ module rp_rate_pipe
   logic [23:0] credit_refilled;
   logic grant;
   logic [23:0] credit_debited;
-  logic [18:0] rate_cut;
+  logic [18:0] quotient;
+  logic below;
   logic [15:0] alpha_raised;
   context_t next_context;
 
@@ -157,7 +159,7 @@ module rp_rate_pipe
     x2_refill_sum <= refill_sum;
     x2_refill_carry <= refill_carry[40:2];
     x2_cut_sum <= cut_sum;
-    x2_cut_carry <= cut_carry[35:2];
+    x2_cut_carry <= cut_carry[36:1];
     x2_alpha_decayed <= x1_context.alpha - (x1_context.alpha >> params.alpha_shift);
     x2_alpha_shift <= params.alpha_shift;
     x2_step <= x1_timer ? phase_step : byte_step;
@@ -182,9 +184,10 @@ module rp_rate_pipe
 
   rp_rate_cut_final u_cut_final (
     .sum(x2_cut_sum),
-    .carry({x2_cut_carry, 2'b00}),
+    .carry({x2_cut_carry, 1'b0}),
     .rate_min(params.rate_min),
-    .rate(rate_cut)
+    .quotient(quotient),
+    .below(below)
   );
 
   rp_rate_alpha u_alpha (
@@ -214,7 +217,7 @@ module rp_rate_pipe
         next_context.last = x2_time;
         next_context.credit = credit_refilled;
         next_context.rt = x2_target;
-        next_context.rc = rate_cut;
+        next_context.rc = below ? params.rate_min : quotient;
         next_context.alpha = alpha_raised;
         next_context.bytes = '0;
         next_context.tstage = '0;
