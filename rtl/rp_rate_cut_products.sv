@@ -44,8 +44,7 @@ module rp_rate_cut_products (
     .WIDTH(37)
   ) u_tree (
     .rows(rows),
-    .sum(sum),
-    .carry(carry)
+    .result({carry, sum})
   );
 
 endmodule

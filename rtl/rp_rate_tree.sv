@@ -1,10 +1,11 @@
 module rp_rate_tree #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int OUTPUTS = 2,
+  parameter bit SPLIT = 1'b0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  output logic [OUTPUTS-1:0][WIDTH-1:0] result
 );
 
   // rows left after a number of 3:2 levels
@@ -20,7 +21,7 @@ module rp_rate_tree #(
   function automatic int level_count();
     int levels;
     levels = 0;
-    while (rows_after(levels) > 2) begin
+    while (rows_after(levels) > OUTPUTS) begin
       levels++;
     end
     return levels;
@@ -51,7 +52,8 @@ module rp_rate_tree #(
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       rp_rate_csa #(
-        .WIDTH(WIDTH)
+        .WIDTH(WIDTH),
+        .SPLIT(SPLIT)
       ) u_csa (
         .a(node[FIRST_IN + 3 * group]),
         .b(node[FIRST_IN + 3 * group + 1]),
@@ -66,7 +68,6 @@ module rp_rate_tree #(
     end
   end
 
-  assign sum = node[TOTAL-2];
-  assign carry = node[TOTAL-1];
+  assign result = node[TOTAL-1:TOTAL-OUTPUTS];
 
 endmodule
