@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-.PHONY: all signoff-ci early docs ci FORCE
+.PHONY: all signoff-ci early docs ci signoff FORCE
 all: synth
 
 include tools/tools.mk
@@ -29,7 +29,7 @@ include eco/eco.mk
 
 # checks that run on every landing
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
@@ -58,3 +58,19 @@ ci:
 	test -z "$$failures" || echo "failed steps:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Every level from a clean checkout to GDS, the engineering-change revisions included, then the whole sign-off of
+# each revision and the project's own checks on the final layout. Each part runs even when an earlier one fails.
+SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory gds handoff || failed="$$failed layout"; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	for revision in eco1 eco2; do \
+	  signoff run signoff/$(TOP)_$$revision.toml --out $(BUILD)/signoff/$$revision || failed="$$failed signoff-$$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
