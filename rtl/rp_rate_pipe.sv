@@ -31,7 +31,8 @@ module rp_rate_pipe
   logic x1_timer;
 
   logic [36:0] cut_sum;
-  // bit 0 of a carry row is always zero and not registered
+  // Bit 0 of a carry row is always zero. The refill tree's third row is zero below bit 12 as well, because
+  // only one of the three rows that it is the carry of reaches below bit 11. None of these is registered.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][40:0] refill_partial;
   logic [36:0] cut_carry;
@@ -63,7 +64,7 @@ module rp_rate_pipe
   logic [19:0] x2_time;
   logic [40:0] x2_refill_sum;
   logic [40:1] x2_refill_carry;
-  logic [40:1] x2_refill_third;
+  logic [40:12] x2_refill_third;
   logic [36:0] x2_cut_sum;
   logic [36:1] x2_cut_carry;
   logic [15:0] x2_alpha_decayed;
@@ -188,7 +189,7 @@ module rp_rate_pipe
     x2_time <= now;
     x2_refill_sum <= refill_partial[0];
     x2_refill_carry <= refill_partial[1][40:1];
-    x2_refill_third <= refill_partial[2][40:1];
+    x2_refill_third <= refill_partial[2][40:12];
     x2_cut_sum <= cut_sum;
     x2_cut_carry <= cut_carry[36:1];
     x2_alpha_decayed <= alpha_decayed;
@@ -203,7 +204,7 @@ module rp_rate_pipe
 
   // X2
   rp_rate_refill_final u_refill_final (
-    .partial({{x2_refill_third, 1'b0}, {x2_refill_carry, 1'b0}, x2_refill_sum}),
+    .partial({{x2_refill_third, 12'd0}, {x2_refill_carry, 1'b0}, x2_refill_sum}),
     .bucket(params.bucket),
     .bits({x2_event.bytes, 3'b000}),
     .full(full),
