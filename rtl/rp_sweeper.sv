@@ -11,35 +11,26 @@ module rp_sweeper
   output logic             urgent
 );
 
-  logic [15:0] gap;
+  logic [16:0] count;
   logic [9:0] position;
   logic [5:0] age;
   logic due;
-  logic [15:0] gap_held;
-  logic held_due;
-  logic stepped_due;
-  logic due_next;
   logic start;
 
   // set bits 1:0 change fastest, so consecutive timer events use different bank pairs
   assign set = {position[9:4], position[1:0]};
   assign way = position[3:2];
 
-  // The gap runs while an event waits, so a late issue is made up by the next one. Due is registered a
-  // cycle ahead to keep the parameter copy off the arbiter's grant, and a new interval therefore takes
-  // effect one cycle later.
+  // The count is the gap since the last start plus one, so that due needs no decrement of the interval. It
+  // runs while an event waits, so a late issue is made up by the next one, and wraps as a 16-bit gap would.
+  assign due = interval != 16'd0 && count >= 17'(interval);
   assign start = due && (!valid || pop);
-  assign gap_held = due ? gap : gap + 16'd1;
-  assign held_due = gap >= interval - 16'd1;
-  assign stepped_due = gap + 16'd1 >= interval - 16'd1;
-  assign due_next = start ? interval == 16'd1 : interval != 16'd0 && (due ? held_due : stepped_due);
   assign urgent = (age == 6'd63);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 1'b0;
-      due <= interval == 16'd1;
-      gap <= '0;
+      count <= 17'd1;
       position <= '0;
       age <= '0;
     end else begin
@@ -49,12 +40,10 @@ module rp_sweeper
         valid <= 1'b0;
       end
 
-      due <= due_next;
-
       if (start) begin
-        gap <= '0;
+        count <= 17'd1;
       end else if (!due) begin
-        gap <= gap_held;
+        count <= count[16] ? 17'd1 : count + 17'd1;
       end
 
       if (pop) begin
