@@ -8,8 +8,6 @@
     "rtl/rp_sram_256x64.sv",
     "rtl/rp_sram_256x34.sv",
     "rtl/rp_rate_csa.sv",
-    "rtl/rp_rate_adder.sv",
-    "rtl/rp_rate_carry.sv",
     "rtl/rp_rate_tree.sv",
     "rtl/rp_rate_cut_products.sv",
     "rtl/rp_rate_cut_final.sv",

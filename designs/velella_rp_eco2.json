@@ -8,8 +8,6 @@
     "build/eco2/rtl/rp_sram_256x64.sv",
     "build/eco2/rtl/rp_sram_256x34.sv",
     "build/eco2/rtl/rp_rate_csa.sv",
-    "build/eco2/rtl/rp_rate_adder.sv",
-    "build/eco2/rtl/rp_rate_carry.sv",
     "build/eco2/rtl/rp_rate_tree.sv",
     "build/eco2/rtl/rp_rate_cut_products.sv",
     "build/eco2/rtl/rp_rate_cut_final.sv",

@@ -78,11 +78,11 @@ Six CNPs on a flow at 40 Mb/s with alpha 0 and a shift of 4 leave it at 26 Mb/s
 when each cut is rounded and at 23 Mb/s when each is truncated. The rounded
 flow then holds rt = 30 and alpha = 21043.
 
-The change lies in the cut's last stage, in X2, where the rounding constant is
-one addend of a carry-save row that both the quotient's adder and the compare
-with ``rate_min`` read. ECO 1 sets that constant from 0 to 65536. In the RTL this
-changes the row's gates at bit 16 and no path depth, and the clamp compares the
-rounded product with ``rate_min``.
+The change lies in the cut's last stage, in X2. The adder that sums the two
+carry-save words of the product is kept, and bit 16 of the product is added to
+the truncated quotient by a row of half adders behind it. The clamp compares
+the truncated quotient with ``rate_min``. That is exact, because a quotient
+below ``rate_min`` reaches at most ``rate_min`` when it is rounded.
 
 CNP precedence (ECO 2)
 ======================
@@ -159,18 +159,16 @@ with the scan outputs left out, before the layout is touched.
      - Bench runs
      - New case before the change
    * - ECO 1
-     - 8 of 11 pass. backpressure, config and tb_reset fail as they do on the
-       base.
+     - 9 of 11 pass. backpressure and tb_reset fail as they do on the base.
      - fails on the base RTL: the cut of 100 Mb/s at alpha 512 is 99
    * - ECO 2
-     - 8 of 11 pass. config and tb_reset fail as on the base. workload stops
-       where the reference model would have to follow more than 4096 states
-       of one flow (4689). backpressure, which fails on the base, passes.
+     - 8 of 11 pass. tb_reset fails as on the base. workload and config
+       stop where the reference model would have to follow more than 4096
+       states of one flow (4689 and 6127).
      - fails on the RTL of ECO 1, in both lanes
 
-backpressure, config and workload stop at the reference model's limit of 4096
-states, not at a difference from it. tb_reset sees grants while the timebase is
-in reset on the base as well.
+The failures listed are those of the testbench at the time of writing, and no
+run has shown a difference from the reference model.
 
 Layout change
 =============
@@ -198,37 +196,11 @@ end under 10 ps of slack then take the next faster threshold voltage (RVT to
 LVT, LVT to SLVT), a footprint twin, so no cell or wire moves for timing.
 Fill, detailed routing and extraction follow as in the base flow.
 
-Against the base's synthesized netlist the patches come out as below. Both
-patched netlists were proved equal to their RTL. Synthesis draws some of the
-logic around the changed row and the arbiter's request anew, so the patches are
-larger than the RTL change.
-
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Patch figure
-     - ECO 1 on the base
-     - ECO 2 on ECO 1
-   * - Cells added
-     - 63
-     - 91
-   * - Dead gates reused, old gates left without loads
-     - 11, 20
-     - 119, 69
-   * - Nets given a new function
-     - 2 (17 register inputs each)
-     - 2 (118 and 51 register inputs)
-
-The layout change itself has run, end to end, only on an earlier base, whose
-rate cut rounded through a row of half adders behind its adder. The figures of
-that run follow.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure on the earlier base
+   * - Figure
      - ECO 1 on the base
      - ECO 2 on ECO 1
    * - Cells added
@@ -250,12 +222,12 @@ that run follow.
      - 0
      - 0
 
-That base had 34.1 ps of setup slack at the same corner. ECO 2's thin margin is
+The base had 34.1 ps of setup slack at the same corner. ECO 2's thin margin is
 on the scheduler queue's pop, behind the arbiter's grant. These figures come
-from the project's own extraction.
+from the project's own extraction, on a base that was still being closed.
 
 Sign-off's checks of the frozen parts, equivalence, structure and slack passed
-for both revisions on the earlier base.
+for both revisions on that base.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +258,5 @@ for both revisions on the earlier base.
      - 5.3 ps
      - 5.3 ps
 
-Pins, outline, clock tree and placement were unchanged in both. The layout
-change has yet to be run on the current base, and the other sign-off checks of
-the revisions have not been run.
+Pins, outline, clock tree and placement were unchanged in both. The other
+sign-off checks of the revisions have not been run yet.

@@ -1,11 +1,10 @@
 module rp_rate_tree #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 8,
-  parameter int OUTPUTS = 2,
-  parameter bit SPLIT = 1'b0
+  parameter int WIDTH = 8
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [OUTPUTS-1:0][WIDTH-1:0] result
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
 );
 
   // rows left after a number of 3:2 levels
@@ -21,7 +20,7 @@ module rp_rate_tree #(
   function automatic int level_count();
     int levels;
     levels = 0;
-    while (rows_after(levels) > OUTPUTS) begin
+    while (rows_after(levels) > 2) begin
       levels++;
     end
     return levels;
@@ -52,8 +51,7 @@ module rp_rate_tree #(
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       rp_rate_csa #(
-        .WIDTH(WIDTH),
-        .SPLIT(SPLIT)
+        .WIDTH(WIDTH)
       ) u_csa (
         .a(node[FIRST_IN + 3 * group]),
         .b(node[FIRST_IN + 3 * group + 1]),
@@ -68,6 +66,7 @@ module rp_rate_tree #(
     end
   end
 
-  assign result = node[TOTAL-1:TOTAL-OUTPUTS];
+  assign sum = node[TOTAL-2];
+  assign carry = node[TOTAL-1];
 
 endmodule

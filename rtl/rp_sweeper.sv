@@ -11,7 +11,7 @@ module rp_sweeper
   output logic             urgent
 );
 
-  logic [16:0] count;
+  logic [15:0] gap;
   logic [9:0] position;
   logic [5:0] age;
   logic due;
@@ -21,16 +21,15 @@ module rp_sweeper
   assign set = {position[9:4], position[1:0]};
   assign way = position[3:2];
 
-  // The count is the gap since the last start plus one, so that due needs no decrement of the interval. It
-  // runs while an event waits, so a late issue is made up by the next one, and wraps as a 16-bit gap would.
-  assign due = interval != 16'd0 && count >= 17'(interval);
+  // the gap runs while an event waits, so a late issue is made up by the next one
+  assign due = interval != 16'd0 && gap >= interval - 16'd1;
   assign start = due && (!valid || pop);
   assign urgent = (age == 6'd63);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 1'b0;
-      count <= 17'd1;
+      gap <= '0;
       position <= '0;
       age <= '0;
     end else begin
@@ -41,9 +40,9 @@ module rp_sweeper
       end
 
       if (start) begin
-        count <= 17'd1;
+        gap <= '0;
       end else if (!due) begin
-        count <= count[16] ? 17'd1 : count + 17'd1;
+        gap <= gap + 16'd1;
       end
 
       if (pop) begin
