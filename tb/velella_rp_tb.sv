@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module velella_rp_tb;
 
   import rp_pkg::*;
