@@ -1448,6 +1448,39 @@ module velella_rp_tb;
     cnp_queue[lane].push_back(flow);
   endfunction
 
+  function automatic int grants_to(int lane, logic [23:0] flow);
+    return granted_count.exists(flow_key(lane, flow)) ? granted_count[flow_key(lane, flow)] : 0;
+  endfunction
+
+  // until no request of the flow is queued, offered or waiting for its response
+  task automatic wait_answered(int lane, logic [23:0] flow);
+    bit waiting;
+    do begin
+      @(posedge clk);
+      waiting = (sch_req_valid[lane] && sch_req_flow[lane] == flow) || flow_of(lane, flow).pending.size() != 0;
+      foreach (sch_queue[lane][i]) begin
+        if (sch_queue[lane][i].flow == flow) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting);
+  endtask
+
+  // one-byte requests to a flow, one at a time, until one is denied
+  task automatic spend_credit(int lane, logic [23:0] flow);
+    int granted;
+    wait_answered(lane, flow);
+    for (int i = 0; i < 64; i++) begin
+      granted = grants_to(lane, flow);
+      send_request(lane, flow, 1);
+      wait_answered(lane, flow);
+      if (grants_to(lane, flow) == granted) begin
+        return;
+      end
+    end
+    fail($sformatf("lane %0d flow 0x%06h was granted 64 one-byte requests in a row", lane, flow));
+  endtask
+
   function automatic bit lanes_busy();
     for (int lane = 0; lane < LANES; lane++) begin
       if (sch_queue[lane].size() != 0 || sch_req_valid[lane] || cnp_queue[lane].size() != 0 || cnp_valid[lane] ||
@@ -2129,21 +2162,27 @@ module velella_rp_tb;
       #1.0;
       tb_rst_n = 1'b0;
 
-      // a flow at 8 Mb/s earns at most the one microsecond of the assertion while time stands
-      // still; the first requests spend what it earned before
+      // requests while the reset crosses
       for (int i = 0; i < 4; i++) begin
         send_request(0, slow, 1);
       end
-      wait_cycles(200);
-      grants_before = granted_count.exists(flow_key(0, slow)) ? granted_count[flow_key(0, slow)] : 0;
+
+      // Spend the credit only after every synchronizer depth has taken the reset. The credit
+      // from before the reset may be any size, and after that point lane time stands still, so
+      // a flow at 8 Mb/s that has been denied once is never granted again.
+      repeat (DEPTH_HIGH + 1) @(posedge tb_clk);
+      wait_cycles(12);
+      spend_credit(0, slow);
+      grants_before = grants_to(0, slow);
       for (int i = 0; i < 10; i++) begin
         wait_cycles(220);
         send_request(0, slow, 1);
       end
-      wait_cycles(60);
-      hold_grants = granted_count.exists(flow_key(0, slow)) ? granted_count[flow_key(0, slow)] - grants_before : 0;
-      if (hold_grants > 1) begin
-        fail($sformatf("a flow at 8 Mb/s was granted %0d one-byte packets while the timebase was in reset", hold_grants));
+      wait_answered(0, slow);
+      hold_grants = grants_to(0, slow) - grants_before;
+      if (hold_grants != 0) begin
+        fail($sformatf("a flow at 8 Mb/s was granted %0d one-byte packets after its credit ran out, with the timebase in reset",
+                       hold_grants));
       end
 
       // release just after a clk edge, with a request presented at the next falling edge
