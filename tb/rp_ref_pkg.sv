@@ -5,10 +5,14 @@ package rp_ref_pkg;
   // 1 for the revision whose rate cut rounds to nearest
   localparam bit CUT_ROUNDING = 1'b0;
 
-  // states kept between observations, and states reached while expanding towards one
-  localparam int CANDIDATE_LIMIT = 4096;
+  // States kept between observations, and states reached while expanding towards one. Two
+  // unresolved CNPs and a timer event of a flow can each fall in any microsecond of its
+  // residency, and the backpressure run keeps close to 6,000 distinct states on some seeds.
+  localparam int CANDIDATE_LIMIT = 16384;
   localparam int EXPANSION_LIMIT = 65536;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  int candidates_peak = 0;
 
   // event arithmetic
 
@@ -560,6 +564,9 @@ package rp_ref_pkg;
     endfunction
 
     function bit within_limit();
+      if (candidates.size() > candidates_peak) begin
+        candidates_peak = candidates.size();
+      end
       if (candidates.size() > CANDIDATE_LIMIT) begin
         report = $sformatf("%s: %0d states remain possible after a response, more than the %0d the model follows",
                            name(), candidates.size(), CANDIDATE_LIMIT);

@@ -3296,7 +3296,8 @@ module velella_rp_tb;
                lane, totals[lane][LOG_RESPONSE], totals[lane][LOG_GRANT], totals[lane][LOG_CNP],
                totals[lane][LOG_FETCH], totals[lane][LOG_WRITEBACK], fetches_peak[lane]);
     end
-    $display("%0d cycles, %0d management responses, %0d flows followed", cycle, cfg_responses, flows.num());
+    $display("%0d cycles, %0d management responses, %0d flows followed, at most %0d states in one", cycle, cfg_responses,
+             flows.num(), candidates_peak);
     finish_run();
   end
 
