@@ -641,8 +641,9 @@ The plan estimated about 50,000 cells. Each miss-queue entry holds an event and
 a 128-bit fill context, so the miss queue is the largest single consumer of
 cells. ``MQ_DEPTH`` (legal 8 to 32) is chosen from the cell count of trial
 synthesis at each depth, recorded in the run record *Cell count by miss-queue
-depth*. An entry costs about 611 cells in each lane, and the depth nearest the
-planned size is 16.
+depth*. An entry costs about 611 cells in each lane. The depth nearest the
+planned size is 16, which lies 2,535 cells below it, against 2,547 above it at
+depth 20.
 
 .. list-table::
    :header-rows: 1
@@ -654,12 +655,30 @@ planned size is 16.
    * - 8
      - 38,742
      - 10,178
+   * - 12
+     - 43,250
+     - 11,734
    * - 16 (chosen)
      - 47,465
      - 13,324
+   * - 20
+     - 52,547
+     - 14,944
    * - 32
      - 68,088
      - 19,998
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0a597c9 (the files under rtl/ and the file list
+of design.json). At freeze the block synthesizes to 47,465 cells with 13,324
+registers at ``MQ_DEPTH`` 16. The outline that 46% starting utilization gives is
+a core of 262.44 by 174.96 um (aspect 1.500) inside a die of 266.76 by
+179.28 um. The measured utilization is 45.99% at floorplan and 48.2% after
+routing, by the sign-off's count of cells, taps and macros over the core.
+After freeze an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 Engineering changes
 ===================

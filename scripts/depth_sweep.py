@@ -40,7 +40,7 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--depths", type=int, nargs="+", default=[8, 12, 16, 24, 32])
+    parser.add_argument("--depths", type=int, nargs="+", default=[8, 12, 16, 20, 24, 32])
     parser.add_argument("--out", default="runs/cell_count.rst")
     args = parser.parse_args()
 
