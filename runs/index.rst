@@ -149,6 +149,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 2 edges
      - 0 (router)
      - 22,173
+   * - 09 whole sign-off of the base
+     - 8,380
+     - sign-off, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +5.1
+     - 2 edges
+     - 0
+     - 22,173
 
 Records
 -------
@@ -161,3 +170,4 @@ Records
 - Run 06: clock tree and the scheduler ports' insertion delay
 - Run 07: first whole sign-off
 - Run 08: scan input buffers and shift hold
+- Run 09: whole sign-off of the base revision

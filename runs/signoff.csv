@@ -1,4 +1,17 @@
 name,figure,value
+velella_rp,bench_flow_events_per_kcycle,333.3
+velella_rp,bench_lane_events_per_kcycle,950.2
+velella_rp,bench_response_cycles,9
+velella_rp,cell_area_um2,9231.2
+velella_rp,core_area_um2,45916.5
+velella_rp,die_area_um2,47824.7
+velella_rp,excepted_endpoints,30
+velella_rp,exceptions,14
 velella_rp,hold_slack_ns,0.005067
+velella_rp,max_delays_ns,7.511
 velella_rp,period_ns,1.111
+velella_rp,power_mw,105.636
 velella_rp,setup_slack_ns,0.034879
+velella_rp,synth_cells,47465
+velella_rp,timed_endpoints,57023
+velella_rp,wire_length_um,545120
