@@ -161,8 +161,9 @@ and resets.
      - Port budgets count from the mean register clock arrival, as the
        sign-off measures them. The ``sch`` registers have an insertion delay of
        at most 250 ps at the slow corner, and the scheduler's clock is matched
-       to it. Open until the clock tree exists.
-     - The project's insertion-delay check after the clock tree
+       to it. The routed base measures 204.5 to 238.5 ps, 54.4 ps from the
+       mean (run 09).
+     - The project's clock report (``make clock-report``)
    * - R2-5
      - serious
      - A core reset alone left the neighbours undefined. The scheduler waited
