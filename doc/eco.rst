@@ -258,5 +258,7 @@ for both revisions on that base.
      - 5.3 ps
      - 5.3 ps
 
-Pins, outline, clock tree and placement were unchanged in both. The other
-sign-off checks of the revisions have not been run yet.
+Pins, outline, clock tree and placement were unchanged in both. Both
+revisions were then signed off whole on the base of run 09 (run 10 of the run
+records): ECO 2 gives SIGNOFF PASS, and ECO 1 passes every check but the
+record, whose row it lacked and has since been written.

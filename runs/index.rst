@@ -158,6 +158,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 2 edges
      - 0
      - 22,173
+   * - 10 ECO 1 and ECO 2 on the base's routed database
+     - 8,380
+     - sign-off of both revisions
+     - +34.8, +16.2
+     - 0
+     - +5.3
+     - not run
+     - 0
+     - not measured
 
 Records
 -------
@@ -171,3 +180,4 @@ Records
 - Run 07: first whole sign-off
 - Run 08: scan input buffers and shift hold
 - Run 09: whole sign-off of the base revision
+- Run 10: whole sign-off of the two engineering-change revisions
