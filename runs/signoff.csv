@@ -15,3 +15,22 @@ velella_rp,setup_slack_ns,0.034879
 velella_rp,synth_cells,47465
 velella_rp,timed_endpoints,57023
 velella_rp,wire_length_um,545120
+velella_rp_eco1,hold_slack_ns,0.005275
+velella_rp_eco1,period_ns,1.111
+velella_rp_eco1,setup_slack_ns,0.034812
+velella_rp_eco2,bench_flow_events_per_kcycle,333.3
+velella_rp_eco2,bench_lane_events_per_kcycle,949.5
+velella_rp_eco2,bench_response_cycles,9
+velella_rp_eco2,cell_area_um2,9249.67
+velella_rp_eco2,core_area_um2,45916.5
+velella_rp_eco2,die_area_um2,47824.7
+velella_rp_eco2,excepted_endpoints,30
+velella_rp_eco2,exceptions,14
+velella_rp_eco2,hold_slack_ns,0.005275
+velella_rp_eco2,max_delays_ns,7.511
+velella_rp_eco2,period_ns,1.111
+velella_rp_eco2,power_mw,105.713
+velella_rp_eco2,setup_slack_ns,0.016246
+velella_rp_eco2,synth_cells,47382
+velella_rp_eco2,timed_endpoints,57023
+velella_rp_eco2,wire_length_um,546324
