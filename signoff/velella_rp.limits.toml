@@ -111,3 +111,9 @@ min = 333
 [[goal]]
 figure = "bench_response_cycles"
 max = 11
+
+# outline frozen at RTL freeze: 3:2 core of 46% starting utilization,
+# core 262.44 x 174.96 um, die 266.76 x 179.28 um (47,824.7 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 47825
