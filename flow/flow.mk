@@ -4,7 +4,8 @@ PD_DIR := $(BUILD)/pd
 PD_NETLIST ?= $(SYNTH_NETLIST)
 PD_SDC ?= constraints/func.sdc
 PD_COMMON := flow/common.tcl flow/settings.tcl
-PD_RUN = PD_BUILD=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) TMPDIR=/tmp $(PNR_RUN)
+PD_RUN = PD_BUILD=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) \
+  PD_RESET_FLOPS=$(PD_DIR)/reset_flops.tsv TMPDIR=/tmp $(PNR_RUN)
 
 # Each stage reads the previous stage's database and writes its own database and DEF. The stamp rule
 # follows the previous stage, so that it sums that stage's new database. A failed stage loses its
@@ -40,8 +41,14 @@ $(PD_DIR)/4_pdn.sha256: FORCE $(PD_DIR)/3_pins.odb
 $(PD_DIR)/4_pdn.odb $(PD_DIR)/4_pdn.def &: $(PD_DIR)/4_pdn.sha256
 	$(call pd_run,pdn,4_pdn)
 
-$(PD_DIR)/5_place.sha256: FORCE $(PD_DIR)/4_pdn.odb
-	$(call content_stamp,$(PD_DIR)/4_pdn.odb $(PD_SDC) $(SLOW_LIBS) flow/place.tcl flow/scan.tcl $(PD_COMMON),$(PNR_VERSION))
+# registers that reset clears, for the end of each scan chain (generated, not committed)
+$(PD_DIR)/reset_flops.tsv: $(PD_NETLIST) scripts/reset_flops.py scripts/eco_diff.py
+	@mkdir -p $(@D)
+	python3 scripts/reset_flops.py --netlist $(PD_NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) --out $@.next
+	mv -f $@.next $@
+
+$(PD_DIR)/5_place.sha256: FORCE $(PD_DIR)/4_pdn.odb $(PD_DIR)/reset_flops.tsv
+	$(call content_stamp,$(PD_DIR)/4_pdn.odb $(PD_DIR)/reset_flops.tsv $(PD_SDC) $(SLOW_LIBS) flow/place.tcl flow/scan.tcl $(PD_COMMON),$(PNR_VERSION))
 
 $(PD_DIR)/5_place.odb $(PD_DIR)/5_place.def $(PD_DIR)/scan_chains.tsv &: $(PD_DIR)/5_place.sha256
 	$(call pd_run,place,5_place)

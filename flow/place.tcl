@@ -10,7 +10,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # first placement, then scan chains by location
 global_placement -timing_driven -density $place_density
-stitch_scan_chains $build_dir/scan_chains.tsv clk tb_clk $scan_core_chains $scan_west_chains {rst_n tb_rst_n}
+stitch_scan_chains $build_dir/scan_chains.tsv clk tb_clk $scan_core_chains $scan_west_chains {rst_n tb_rst_n} \
+  [read_reset_flops $::env(PD_RESET_FLOPS)]
 
 # port buffers, electrical repair, legal placement
 estimate_parasitics -placement

@@ -215,7 +215,111 @@ proc remove_dead_driver {net} {
 
 # stitching, run after the first global placement
 
-proc stitch_scan_chains {chain_file core_clock timebase_clock core_chains west_chains asynchronous_ports} {
+# Registers that reset makes known, with their scores, from the list that scripts/reset_flops.py writes.
+
+proc read_reset_flops {path} {
+  set scores [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name clock score
+    if {![string is integer -strict $score]} {
+      close $file
+      error "$path: cannot read the line '$line'"
+    }
+    dict set scores $name $score
+  }
+  close $file
+  if {[dict size $scores] == 0} {
+    error "$path lists no register"
+  }
+  return $scores
+}
+
+# A chain ends on a register that reset clears, so that scan_out is known from reset on in the functional
+# mode. The known register nearest to the end of its own chain moves there. A chain that holds none trades
+# its last register for the nearest known one of another chain on its clock, so that no length changes.
+
+proc reset_score {entry reset_scores} {
+  set name [string map {\\ {}} [[lindex $entry 0] getName]]
+  if {[lindex $entry 3] || ![dict exists $reset_scores $name]} {
+    return -1
+  }
+  return [dict get $reset_scores $name]
+}
+
+proc entry_distance {first second} {
+  return [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+}
+
+proc end_chains_on_reset_flops {chains reset_scores} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set orphans {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] clock flops
+    set last [lindex $flops end]
+    if {[reset_score $last $reset_scores] >= 0} {
+      continue
+    }
+    set chosen -1
+    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+      set entry [lindex $flops $position]
+      if {[reset_score $entry $reset_scores] < 0} {
+        continue
+      }
+      set distance [entry_distance $entry $last]
+      if {$chosen < 0 || $distance < $chosen_distance} {
+        set chosen $position
+        set chosen_distance $distance
+      }
+    }
+    if {$chosen < 0} {
+      lappend orphans $index
+      continue
+    }
+    set entry [lindex $flops $chosen]
+    set flops [concat [lreplace $flops $chosen $chosen] [list $entry]]
+    lset chains $index [list $clock $flops]
+    puts "scan: chain $index ends on [string map {\\ {}} [[lindex $entry 0] getName]], [format %.1f [expr {double($chosen_distance) / $microns}]] um from its last register"
+  }
+  foreach index $orphans {
+    lassign [lindex $chains $index] clock flops
+    set last [lindex $flops end]
+    set donor -1
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      lassign [lindex $chains $other] other_clock other_flops
+      if {$other == $index || $other_clock ne $clock} {
+        continue
+      }
+      for {set position 0} {$position < [llength $other_flops] - 1} {incr position} {
+        set entry [lindex $other_flops $position]
+        if {[reset_score $entry $reset_scores] < 0} {
+          continue
+        }
+        set distance [entry_distance $entry $last]
+        if {$donor < 0 || $distance < $donor_distance} {
+          set donor $other
+          set donor_position $position
+          set donor_distance $distance
+        }
+      }
+    }
+    if {$donor < 0} {
+      error "scan chain $index holds no register that reset clears, and no other chain on $clock can give one"
+    }
+    lassign [lindex $chains $donor] donor_clock donor_flops
+    set entry [lindex $donor_flops $donor_position]
+    lset donor_flops $donor_position $last
+    lset chains $donor [list $donor_clock $donor_flops]
+    lset chains $index [list $clock [lreplace $flops end end $entry]]
+    puts "scan: chain $index ends on [string map {\\ {}} [[lindex $entry 0] getName]] from chain $donor, which takes its last register, [format %.1f [expr {double($donor_distance) / $microns}]] um apart"
+  }
+  return $chains
+}
+
+proc stitch_scan_chains {chain_file core_clock timebase_clock core_chains west_chains asynchronous_ports reset_scores} {
   set block [ord::get_db_block]
   set core_box [$block getCoreArea]
   set centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
@@ -253,6 +357,8 @@ proc stitch_scan_chains {chain_file core_clock timebase_clock core_chains west_c
   set from_west [expr {[llength $timebase] > 0 && [lindex [lsort -integer -index 1 $timebase] 0 1] < $centre_x}]
   lappend chains [list $timebase_clock [order_stripe $timebase $from_west]]
 
+  set chains [end_chains_on_reset_flops $chains $reset_scores]
+
   # connect and record
   set file [open $chain_file w]
   puts $file "chain\tposition\tclock\tinstance\tmaster"
@@ -268,6 +374,9 @@ proc stitch_scan_chains {chain_file core_clock timebase_clock core_chains west_c
     }
     if {[lindex $flops end 3]} {
       error "scan chain $index ends on synchronizer stage [[lindex $flops end 0] getName]"
+    }
+    if {[reset_score [lindex $flops end] $reset_scores] < 0} {
+      error "scan chain $index ends on [[lindex $flops end 0] getName], which reset does not clear"
     }
     set previous [port_net scan_in\[$index\]]
     if {$previous eq "NULL"} {
