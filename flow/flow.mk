@@ -59,10 +59,16 @@ $(PD_DIR)/5_place.png: $(PD_DIR)/5_place.def flow/image.tcl
 	PD_BUILD=$(PD_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen TMPDIR=/tmp openroad -exit -no_splash flow/image.tcl \
 	  > $(PD_DIR)/image.log 2>&1 || { tail -n 20 $(PD_DIR)/image.log; exit 1; }
 
-# floorplan and scan targets on the placed block
-check-floorplan: $(PD_DIR)/1_floorplan.def $(PD_DIR)/5_place.def $(PD_DIR)/scan_chains.tsv
+# floorplan and scan targets on the placed block, or on a revision's layout
+FLOORPLAN_PLACED ?= $(PD_DIR)/5_place.def
+FLOORPLAN_CHAINS ?= $(PD_DIR)/scan_chains.tsv
+
+check-floorplan:
+	$(call need,$(PD_DIR)/1_floorplan.def)
+	$(call need,$(FLOORPLAN_PLACED))
+	$(call need,$(FLOORPLAN_CHAINS))
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PD_DIR)/1_floorplan.def \
-	  --placed $(PD_DIR)/5_place.def --chains $(PD_DIR)/scan_chains.tsv
+	  --placed $(FLOORPLAN_PLACED) --chains $(FLOORPLAN_CHAINS)
 
 # The same check must fail on a known bad layout, for each of the faults that the case holds.
 BAD_FLOORPLAN := tests/cases/floorplan_bad
