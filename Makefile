@@ -59,18 +59,50 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level from a clean checkout to GDS, the engineering-change revisions included, then the whole sign-off of
-# each revision and the project's own checks on the final layout. Each part runs even when an earlier one fails.
+# the three revisions: layout folder and sign-off configuration
+REVISIONS := base eco1 eco2
+LAYOUT_base := $(PD_DIR)
+LAYOUT_eco1 := $(BUILD)/eco1/pd
+LAYOUT_eco2 := $(BUILD)/eco2/pd
+SIGNOFF_CONFIG_base := $(CONFIG)
+SIGNOFF_CONFIG_eco1 := signoff/$(TOP)_eco1.toml
+SIGNOFF_CONFIG_eco2 := signoff/$(TOP)_eco2.toml
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
 
+# The project's own checks on a revision's routed layout, each revision in a checks folder of its own.
+define revision_targets
+own-checks-$(1):
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$$$check on $(1)"; \
+	  $(MAKE) --no-print-directory $$$$check CHECKS_DIR=$(BUILD)/checks/$(1) FINAL_DEF=$(LAYOUT_$(1))/final.def \
+	    CLOCK_TREE_DEF=$(LAYOUT_$(1))/final.def CLOCK_SPEF=$(LAYOUT_$(1))/final.spef VT_LAYOUT=$(LAYOUT_$(1))/final.def \
+	    SCAN_CHAINS=$(LAYOUT_$(1))/scan_chains.tsv FLOORPLAN_PLACED=$(LAYOUT_$(1))/final.def \
+	    FLOORPLAN_CHAINS=$(LAYOUT_$(1))/scan_chains.tsv || failed="$$$$failed $$$$check"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "own checks failed on $(1):$$$$failed"; exit 1; fi; \
+	echo "own checks passed on $(1)"
+
+signoff-$(1):
+	signoff run $(SIGNOFF_CONFIG_$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+
+.PHONY: own-checks-$(1) signoff-$(1)
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
+
+# Every level from a clean checkout to GDS, the engineering-change revisions included, their hand-off views,
+# then the whole sign-off of each revision, one at a time, and the project's own checks on each layout. Each
+# part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory gds handoff || failed="$$failed layout"; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	for revision in eco1 eco2; do \
-	  signoff run signoff/$(TOP)_$$revision.toml --out $(BUILD)/signoff/$$revision || failed="$$failed signoff-$$revision"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed signoff-$$revision"; \
+	  $(MAKE) --no-print-directory own-checks-$$revision || failed="$$failed own-checks-$$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
