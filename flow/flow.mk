@@ -125,28 +125,106 @@ cts: $(PD_DIR)/6_cts.odb
 route: $(PD_DIR)/final.odb
 gds: $(PD_DIR)/final.gds $(PD_DIR)/final.png
 
-# hand-off views, each timing view from a session of its own corner
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_RUN = PD_BUILD=$(PD_DIR) PD_SDC=$(PD_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(PD_DIR)/handoff_model.sdc TMPDIR=/tmp $(PNR_RUN)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.v .lef .sdc)
+# hand-off views of each revision, from its own routed database
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_REVISIONS := base eco1 eco2
+HANDOFF_LAYOUT_base := $(PD_DIR)
+HANDOFF_LAYOUT_eco1 := $(BUILD)/eco1/pd
+HANDOFF_LAYOUT_eco2 := $(BUILD)/eco2/pd
+HANDOFF_SDC_func := $(PD_SDC)
+HANDOFF_SDC_shift := $(PD_SHIFT_SDC)
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_slow.lib $(TOP)_fast.lib \
+                 $(TOP)_func.sdc $(TOP)_shift.sdc
 
-$(HANDOFF_VIEWS) &: $(PD_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_STEP=views $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/views.log; exit 1; }
+# arguments: revision, step, log name, further variables
+define handoff_step
+@mkdir -p $(HANDOFF_DIR)/$(1)/work
+HANDOFF_STEP=$(2) PD_BUILD=$(HANDOFF_LAYOUT_$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_REVISION=$(1) $(4) TMPDIR=/tmp \
+  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)/work/$(3).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(1)/work/$(3).log; exit 1; }
+endef
 
-$(PD_DIR)/handoff_model.sdc: $(HANDOFF_DIR)/$(TOP).sdc
-	grep -v '^set_driving_cell' $< > $@
+# Each timing view is written in a session of its own corner, from the functional SDC without its driving cells.
+define handoff_revision
+$(HANDOFF_DIR)/$(1)/$(TOP).v $(HANDOFF_DIR)/$(1)/$(TOP).lef &: $(HANDOFF_LAYOUT_$(1))/final.odb flow/handoff.tcl
+	$$(call handoff_step,$(1),views,views)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PD_DIR)/final.odb $(PD_DIR)/final.spef $(PD_DIR)/handoff_model.sdc flow/handoff.tcl
-	HANDOFF_STEP=$* $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+$(HANDOFF_DIR)/$(1)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(1)/$(TOP)_fast.spef &: $(HANDOFF_LAYOUT_$(1))/final.odb flow/handoff.tcl
+	$$(call handoff_step,$(1),spef,spef)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(PD_DIR)/final.gds
-	cp $< $@
+$(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(TOP)_slow.spef \
+    $(HANDOFF_DIR)/$(1)/$(TOP)_fast.spef $(PD_SDC) $(PD_SHIFT_SDC) flow/handoff.tcl flow/timing.tcl
+	$$(call handoff_step,$(1),sdc,sdc_$$*,HANDOFF_MODE=$$* HANDOFF_SOURCE_SDC=$$(HANDOFF_SDC_$$*) HANDOFF_SDC=$$@)
 
-$(HANDOFF_DIR)/$(TOP).spef: $(PD_DIR)/final.spef
-	cp $< $@
+$(HANDOFF_DIR)/$(1)/work/model.sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).gds \
-         $(HANDOFF_DIR)/$(TOP).spef
+$(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef \
+    $(HANDOFF_DIR)/$(1)/work/model.sdc flow/handoff.tcl
+	$$(call handoff_step,$(1),$$*,$$*,HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/model.sdc)
+
+$(HANDOFF_DIR)/$(1)/$(TOP).gds: $(HANDOFF_LAYOUT_$(1))/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_CHECKED=$(HANDOFF_DIR)/$(1)
+
+.PHONY: handoff-$(1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+	@$(MAKE) --no-print-directory handoff-check
+
+# Every view of each revision must be there and not empty, each SDC must stand alone, and the netlist must
+# hold no physical-only cell.
+HANDOFF_CHECKED ?= $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_REVISIONS))
+
+handoff-check:
+	@failed=0; \
+	for folder in $(HANDOFF_CHECKED); do \
+	  for view in $(HANDOFF_VIEWS); do \
+	    test -s $$folder/$$view || { echo "FAIL $$folder/$$view is missing or empty"; failed=1; }; \
+	  done; \
+	  for sdc in $$folder/*.sdc; do \
+	    if grep -Eq '^[[:space:]]*source[[:space:]]|^[^#]*(at_mean_arrival|mean_clock_arrival)' $$sdc; then \
+	      echo "FAIL $$sdc needs a file or helper of the machine"; failed=1; fi; \
+	  done; \
+	  if grep -Eq '^ *(TAPCELL|FILLER|DECAP)' $$folder/$(TOP).v 2> /dev/null; then \
+	    echo "FAIL $$folder/$(TOP).v holds physical-only cells"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "handoff-check: $(words $(HANDOFF_VIEWS)) views in each of $(words $(HANDOFF_CHECKED)) folders"
+
+# The same check must fail on a copy of the delivered revision's views that has lost its shift SDC, has an
+# empty fast Liberty view, a func SDC that sources the sign-off helper and a tap cell in its netlist.
+HANDOFF_GOOD ?= $(HANDOFF_DIR)/eco2
+HANDOFF_BAD := $(HANDOFF_DIR)/bad_views
+
+handoff-fails:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_GOOD))/$$view $(HANDOFF_BAD)/$$view; done
+	rm $(HANDOFF_BAD)/$(TOP)_shift.sdc $(HANDOFF_BAD)/$(TOP)_fast.lib $(HANDOFF_BAD)/$(TOP)_func.sdc $(HANDOFF_BAD)/$(TOP).v
+	touch $(HANDOFF_BAD)/$(TOP)_fast.lib
+	{ cat $(HANDOFF_GOOD)/$(TOP)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_BAD)/$(TOP)_func.sdc
+	{ cat $(HANDOFF_GOOD)/$(TOP).v; echo '  TAPCELL_ASAP7_75t_R TAP_0 ();'; } > $(HANDOFF_BAD)/$(TOP).v
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECKED=$(HANDOFF_BAD) > $(HANDOFF_BAD)/check.txt 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.txt; echo "the check passed a folder with faulty views"; exit 1; fi
+	cat $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL .*/$(TOP)_shift.sdc is missing or empty' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL .*/$(TOP)_fast.lib is missing or empty' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL .*/$(TOP)_func.sdc needs a file or helper of the machine' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL .*/$(TOP).v holds physical-only cells' $(HANDOFF_BAD)/check.txt
+	@echo "handoff-fails: the missing, empty and faulty views were found"
+
+# pin tables of the integration notes, from the delivered revision's layout, whose pins every revision must share
+PIN_TABLE_COMPARE ?= $(HANDOFF_LAYOUT_base)/final.def $(HANDOFF_LAYOUT_eco1)/final.def
+
+pin-tables:
+	python3 scripts/pin_table.py --def $(HANDOFF_LAYOUT_eco2)/final.def $(addprefix --compare ,$(PIN_TABLE_COMPARE)) \
+	  --label "ECO 2" --out doc/integration_pins.inc
+
+.PHONY: handoff-check handoff-fails pin-tables
 
 .PHONY: cts route gds handoff
