@@ -161,8 +161,9 @@ detailed_placement
 # a buffer level under the tree's mean, and their arrival to within 5% of the period of that mean. Each leaf
 # buffer that clocks such registers gets a BUFx8 twin, fed from the net one level up, which takes those
 # registers over. Two levels up would clock them about 60 ps ahead of the mean, and a BUFx12f twin about
-# 58 ps. The port registers are found
-# as the clock report finds them, through combinational cells from the sch ports.
+# 58 ps. An SLVT twin put the earliest of them 57.9 ps ahead of the mean, so the twin is LVT, which is 6 to
+# 8 ps slower at the slow corner and keeps them well under 250 ps. The port registers are found as the clock
+# report finds them, through combinational cells from the sch ports.
 proc is_register {master} {
   return [regexp {^(SDF|DFF)} [$master getName]]
 }
@@ -214,7 +215,7 @@ dict for {leaf_name pins} $by_leaf {
     puts "cts: [llength $pins] sch port registers under $leaf_name stay on their leaf"
     continue
   }
-  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_sch_$index]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_sch_$index]
   set net [odb::dbNet_create $block clknet_sch_$index]
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$parent findITerm A] getNet]
