@@ -269,6 +269,21 @@ Replay
    leaves the miss queue there. A flow with entries in the miss queue cannot be
    chosen as a victim, so a replay never misses.
 
+The pseudo-random way comes from an 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1),
+which is set to 1 by the core reset and then steps in every core cycle. Its two
+low bits give a start way, and the victim is the first eligible way counting up
+from the start way, with way 0 following way 3. The LFSR is of maximal length,
+so in any 255 consecutive cycles it passes once through each nonzero state, and
+the start way is way 0 in 63 of them and each of ways 1, 2 and 3 in 64. In a
+full set whose four ways are all eligible the start way is the victim. Installs
+at C a fixed number of cycles apart, where that number has no factor 3, 5 or
+17, therefore meet every state once in any 255 successive installs, and each
+way is the victim 63 or 64 times. This is what the victim choice guarantees,
+and the testbench run ``+test=miss`` checks it in both lanes. Other timings
+have no such bound. Installs into one set a multiple of 255 cycles apart meet
+the same start way, and with all ways eligible they evict the same way each
+time.
+
 Timer events address a set and way, not a flow. On an invalid way they are
 dropped at C.
 

@@ -324,6 +324,7 @@ module velella_rp_tb;
   longint cnp_log [LANES][$];
   longint fetch_log [LANES][$];
   longint writeback_log [LANES][$];
+  logic [23:0] writeback_flows [LANES][$];
   int     requests_open [LANES];
   int     fetches_open [LANES];
   int     fetches_peak [LANES];
@@ -901,6 +902,7 @@ module velella_rp_tb;
       cnp_log[lane].delete();
       fetch_log[lane].delete();
       writeback_log[lane].delete();
+      writeback_flows[lane].delete();
       requests_open[lane] = 0;
       fetches_open[lane] = 0;
       cnps_done[lane] = 0;
@@ -980,6 +982,7 @@ module velella_rp_tb;
     record = flow_of(lane, flow);
     if (write) begin
       writeback_log[lane].push_back(cycle);
+      writeback_flows[lane].push_back(flow);
       totals[lane][LOG_WRITEBACK]++;
       if (victim_rule && record.pending.size() != 0 && record.pending[0].cycle + 4 < record.install_cycle) begin
         fail($sformatf("%s written back while its request tag %0d, queued before the fill, waits to replay",
@@ -1878,6 +1881,95 @@ module velella_rp_tb;
     all_resident = 1'b0;
   endtask
 
+  localparam int LFSR_PERIOD = 255;
+  localparam int INSTALL_GAP = 52;
+
+  // installs into one full set at a fixed gap prime to the LFSR period meet every LFSR state
+  // once, so each way must be the victim 63 or 64 times
+  task automatic victim_spread(logic [7:0] set);
+    logic [23:0] resident [LANES][4];
+    int          taken [LANES][4];
+    int          logged [LANES];
+    logic [23:0] newcomer;
+    logic [23:0] evicted;
+    longint      first_fill;
+    longint      lag;
+    longint      first_lag;
+    int          way;
+    bit          traced;
+
+    // the sweeper is stopped, so that no timer event blocks a way
+    cfg_write_now(16'h0018, 0);
+    quiet_knobs();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < 4; w++) begin
+        resident[lane][w] = {16'(16'h8000 + w), set};
+        taken[lane][w] = 0;
+        send_request(lane, resident[lane][w], 64);
+      end
+    end
+    wait_idle();
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      logged[lane] = writeback_flows[lane].size();
+    end
+    first_fill = cycle + 40;
+    for (int k = 0; k < LFSR_PERIOD; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        newcomer = {16'(16'h8100 + k), set};
+        fill_plan[flow_key(lane, newcomer)] = first_fill + k * INSTALL_GAP;
+        send_request(lane, newcomer, 64, 1'b0, first_fill + k * INSTALL_GAP - 30);
+      end
+    end
+    wait_idle();
+
+    // the newcomer takes the way of the flow written back
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (writeback_flows[lane].size() - logged[lane] != LFSR_PERIOD) begin
+        fail($sformatf("lane %0d wrote back %0d flows for %0d installs into a full set",
+                       lane, writeback_flows[lane].size() - logged[lane], LFSR_PERIOD));
+        continue;
+      end
+      first_lag = writeback_log[lane][logged[lane]] - first_fill;
+      traced = 1'b1;
+      for (int k = 0; k < LFSR_PERIOD; k++) begin
+        lag = writeback_log[lane][logged[lane] + k] - (first_fill + k * INSTALL_GAP);
+        if (lag != first_lag) begin
+          fail($sformatf("lane %0d install %0d wrote back %0d cycles after its fill, the first one %0d, so the gap is not fixed",
+                         lane, k, lag, first_lag));
+          traced = 1'b0;
+          break;
+        end
+        evicted = writeback_flows[lane][logged[lane] + k];
+        way = -1;
+        for (int w = 0; w < 4; w++) begin
+          if (resident[lane][w] == evicted) begin
+            way = w;
+          end
+        end
+        if (way < 0) begin
+          fail($sformatf("lane %0d install %0d wrote back flow 0x%06h, which does not hold a way of set %0d",
+                         lane, k, evicted, set));
+          traced = 1'b0;
+          break;
+        end
+        taken[lane][way]++;
+        resident[lane][way] = {16'(16'h8100 + k), set};
+      end
+      if (!traced) begin
+        continue;
+      end
+      $display("lane %0d: %0d installs %0d cycles apart took the four ways %0d, %0d, %0d and %0d times", lane,
+               LFSR_PERIOD, INSTALL_GAP, taken[lane][0], taken[lane][1], taken[lane][2], taken[lane][3]);
+      for (int w = 0; w < 4; w++) begin
+        if (taken[lane][w] < LFSR_PERIOD / 4 || taken[lane][w] > LFSR_PERIOD / 4 + 1) begin
+          fail($sformatf("lane %0d: a way of the full set was the victim of %0d of %0d installs, expected %0d or %0d",
+                         lane, taken[lane][w], LFSR_PERIOD, LFSR_PERIOD / 4, LFSR_PERIOD / 4 + 1));
+        end
+      end
+    end
+  endtask
+
   // misses, evictions, a full miss queue and the install hazards
   task automatic test_miss();
     logic [23:0] first;
@@ -1996,6 +2088,9 @@ module velella_rp_tb;
       end
       wait_idle();
     end
+
+    // victim choice in a full set
+    victim_spread(8'd230);
 
     quiet_knobs();
     evict(1'b1);
