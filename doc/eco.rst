@@ -189,76 +189,205 @@ would add more than 200 cells.
 ``flow/eco.tcl`` then edits the database. Each added cell takes the nearest run
 of fill, within eight rows of the cells that it connects to, that is as wide as
 it, and every other cell is locked while the placement is legalized, so no cell
-of the start moves. A new flop would take the clock leaf and the scan chain of
-the nearest flop on its clock, right behind it in the chain. The wires of every
-changed net are removed, and the global route is updated. Cells on paths that
-end under 10 ps of slack then take the next faster threshold voltage (RVT to
-LVT, LVT to SLVT), a footprint twin, so no cell or wire moves for timing.
-Fill, detailed routing and extraction follow as in the base flow.
+of the start moves. The wires of every changed net are removed, and the global
+route is updated. Late paths of the change then take faster threshold voltages
+(see Timing repair below). Fill, detailed routing and extraction follow as in
+the base flow.
+
+New flops
+---------
+
+A new flop is clocked from the leaf of the nearest flop whose clock comes from
+the same port or clock gate, and it takes that flop's scan enable. It joins
+that flop's scan chain right behind it. Where the nearest flop ends its chain,
+the new flop goes ahead of it instead, so that every chain still ends on a
+register that reset clears and ``scan_out`` is known after reset. The chain
+list is rewritten with the layout, and the scan shift simulation reads it.
+
+Neither revision adds a flop, so the rule was tried on the base of run 09 with
+a test patch of 17 flops, one fed from the last register of each chain and one
+more in a clock-gated domain. Five of them went ahead of the last register of
+their chain, the gated ones joined the leaves of their own clock gates, and the
+scan shift simulation passed on all 16 chains with every chain end unchanged.
+Under the earlier rule a flop went behind the last register of its chain and
+its output was left open, and the same simulation failed on those chains.
+
+Timing repair
+-------------
+
+The start is timed by the global route's estimate before it is edited. Its
+worst setup slack at the slow corner, plus 10 ps, is the target for the paths
+of the change. The 10 ps cover the estimate, which read the rerouted nets of
+ECO 1 up to 7 ps faster than extraction did. A path of the change passes an
+added cell, a net that an added cell reads, or a rewired pin. It is late when
+it ends under the target, or under its endpoint's slack in the start where that
+is lower.
+
+Late paths are mended by threshold voltage alone (RVT to LVT, LVT to SLVT).
+The faster twin has the cell's footprint and pins, so no cell or wire moves for
+timing. In each round every added cell on a late path is swapped first, because
+it counts as added and not as resized. A late path without such a cell has the
+one cell of the start swapped that most late paths share. Registers, clock
+gates and cells within 10 ps of a hold limit keep their threshold voltage.
+Where an endpoint stays late once no cell of its worst path is left, its other
+paths of the change that end under the target are made faster as well, because
+extraction can reorder paths that the estimate puts a few ps apart. Paths that
+the change does not pass are left alone. The earlier rule swapped the cells of
+paths anywhere in the die that the estimate put under 10 ps, the base's own
+paths included.
+
+The log gives the footprint of each run in two lines, such as those of ECO 2
+in the trial below::
+
+   eco: 34 cells added (34 gates of the change, 0 flops in existing clock leaves
+   and scan chains), 0 moved, 0 removed, 238 resized (88 RVT to SLVT, 55 RVT to
+   LVT, 95 LVT to SLVT) on paths through the change under the target
+   eco: 13 added cells took a faster threshold voltage, 39 fill cells made room,
+   24 old cells left without loads
+
+Footprint
+---------
+
+The figures below come from a trial of both revisions on the routed base of
+run 09, ECO 2 on the trial's ECO 1. The layout counts are the log's, against
+the database that each revision starts from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 42 15 15
 
-   * - Figure
-     - ECO 1 on the base
-     - ECO 2 on ECO 1
-   * - Cells added
-     - 133
-     - 34
-   * - Dead gates reused, old gates left without loads
-     - 29, 17
-     - 4, 24
-   * - Nets given a new function
-     - 0
-     - 2 (118 register inputs each)
-   * - Cells to a faster threshold voltage
-     - 64
-     - 615
-   * - Worst setup slack, slow corner, after extraction
-     - 21.5 ps
-     - 0.7 ps
-   * - Routing violations
-     - 0
-     - 0
-
-The base had 34.1 ps of setup slack at the same corner. ECO 2's thin margin is
-on the scheduler queue's pop, behind the arbiter's grant. These figures come
-from the project's own extraction, on a base that was still being closed.
-
-Sign-off's checks of the frozen parts, equivalence, structure and slack passed
-for both revisions on that base.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Sign-off figure
+   * - Class
+     - Reason
      - ECO 1
      - ECO 2
+   * - Cells added, gates
+     - logic of the change, less dead gates reused (29 and 4)
+     - 133
+     - 34
+   * - Cells added, flops
+     - registers of the change
+     - 0
+     - 0
+   * - Cells moved
+     - none, because the start is locked
+     - 0
+     - 0
+   * - Cells resized
+     - threshold voltage on late paths of the change
+     - 2
+     - 238
+   * - Added cells at a faster threshold voltage
+     - the same, counted as added
+     - 41
+     - 13
+   * - Fill cells removed
+     - room for the added cells
+     - 157
+     - 39
+   * - Old gates left without loads
+     - logic that the change replaced
+     - 17
+     - 24
+
+Sign-off's frozen and slack checks hold both revisions to the base, so the
+counts of ECO 2 include those of ECO 1. The last column is the earlier ECO 2,
+laid out with the global sweep, for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Sign-off figure
+     - Base (run 09)
+     - ECO 1
+     - ECO 2
+     - Earlier ECO 2
    * - cells_added (at most 200)
+     -
      - 133
      - 167
+     - 167
    * - cells_moved (at most 400)
+     -
      - 0
-     - 0
-   * - cells_removed
      - 0
      - 0
    * - cells_resized
-     - 24
+     -
+     - 2
+     - 240
      - 519
    * - nets_rerouted
-     - 341
+     -
+     - 336
+     - 464
      - 469
-   * - Setup slack, slow corner, functional mode
-     - 34.8 ps
+   * - Setup slack, slow corner
+     - 34.9 ps
+     - 34.9 ps
+     - 16.3 ps
      - 16.2 ps
    * - Hold slack, fast corner
+     - 5.1 ps
      - 5.3 ps
+     - 4.6 ps
      - 5.3 ps
+   * - Worst setup slack, project's own extraction
+     - 21.6 ps
+     - 21.6 ps
+     - 1.6 ps
+     - 0.7 ps
 
-Pins, outline, clock tree and placement were unchanged in both. Both
-revisions were then signed off whole on the base of run 09 (run 10 of the run
-records): ECO 2 gives SIGNOFF PASS, and ECO 1 passes every check but the
-record, whose row it lacked and has since been written.
+Pins, outline, clock tree and placement are unchanged, and the router left no
+violation. The worst hold path of every column is the scan input of chain 3 in
+the shift mode at the fast corner. Its input delay is referenced to the
+register nearest the mean clock arrival, which differs from run to run, so its
+slack moves by some tenths of a ps that the change does not cause.
+
+Setup of ECO 2
+--------------
+
+ECO 2 loses 18.6 ps of setup against the base, and the loss is its own logic.
+In lane 0 the precedence term enters the qualifier of the scheduler request
+ahead of the grant, and five added gates lie in series between the decode of
+the CNP's bank conflict and the grant gate. Every register behind the grant
+waits for them, the scheduler queue's output word (the pop) and the miss
+queue's replay entry first. After the threshold swaps the path from the
+arbiter's slot register to the pop is SLVT from end to end, so no swap
+recovers more, and that logic sets the revision's worst slack (sign-off reads
++16.3 ps at the replay entry and +18.2 ps at the pop). In lane 1 the netlist
+comparison gives the same term a later entry, with 11 gates instead of 27, and
+the registers behind that lane's grant keep at least +66 ps.
+
+The reserve of *velella-rp specification*, section Engineering changes, is
+stated for the arbiter's grant and was met at the arbiter's own registers. For
+this change it has to be read on the paths through the request qualifier to the
+registers behind the grant. These had between 150 and 181 ps in the base, and
+the change costs about 165 ps there. The worst paths through the qualifier, by
+the project's own extraction at the slow corner, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Registers behind the grant, lane 0
+     - Base
+     - ECO 2
+   * - Scheduler queue output word (pop)
+     - 166.8 ps
+     - 1.6 ps
+   * - Miss queue replay entry
+     - 166.7 ps
+     - 2.9 ps
+   * - CNP queue skid buffer
+     - 150.6 ps
+     - 31.9 ps
+   * - Arbiter slot
+     - 180.7 ps
+     - 39.9 ps
+
+Before the change the pop's worst path started at ``sch0_req_valid`` and had
++68.8 ps at sign-off. The threshold swaps of the earlier sweep did not cost the
+pop any slack: with every resized cell of that layout set back to its base
+threshold voltage, the pop falls from +0.7 ps to -58.8 ps by the project's own
+extraction.

@@ -38,36 +38,94 @@ proc patch_net {kind cell pin net} {
   return $found
 }
 
-# cells on paths under the margin take the next faster threshold voltage, a round at a time
-proc speed_up_paths {margin rounds} {
-  set swapped 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set changed {}
-    foreach end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin] {
-      foreach point [get_property $end points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq "" || [lsearch -exact $changed [get_full_name $cell]] >= 0} {
-          continue
-        }
-        set master [get_property $cell ref_name]
-        if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-          continue
-        }
-        replace_cell [get_full_name $cell] ${stem}[dict get {R L L SL} $vt]
-        lappend changed [get_full_name $cell]
-      }
-    }
-    if {[llength $changed] == 0} {
-      break
-    }
-    incr swapped [llength $changed]
-  }
-  return $swapped
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the port or clock gate that a clock net comes from, through the buffers of the tree
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [net_of $driver A]
+  }
+  error "clock trace from [$net getName] is too deep"
+}
+
+proc faster_twin {master} {
+  if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    return ""
+  }
+  return ${stem}[dict get {R L L SL} $vt]
+}
+
+# paths through the change that end under the target, or under their endpoint's slack in the start where
+# that is lower
+proc late_change_paths {pins target start_slack} {
+  set late {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -through $pins -group_path_count 10000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $target] {
+    set goal $target
+    set endpoint [get_full_name [get_property $end endpoint]]
+    if {[dict exists $start_slack $endpoint]} {
+      set goal [expr {min($goal, [dict get $start_slack $endpoint])}]
+    }
+    if {[get_property $end slack] < $goal} {
+      lappend late $end
+    }
+  }
+  return $late
+}
+
+# cells of a path that have a faster twin, but for those near a hold limit, because a faster twin takes a few
+# ps from hold
+proc swappable_cells {end} {
+  set cells [dict create]
+  set hold_bound {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set twin [faster_twin [get_property $cell ref_name]]
+    if {$twin ne ""} {
+      dict set cells $cell $twin
+    }
+    if {[get_property $pin slack_min] < 10.0} {
+      lappend hold_bound $cell
+    }
+  }
+  foreach cell $hold_bound {
+    dict unset cells $cell
+  }
+  return $cells
+}
+
+proc worst_setup {} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # patch from the netlist comparison
@@ -75,12 +133,35 @@ set file [open $::env(ECO_PATCH)]
 set patch [split [string trim [read $file]] \n]
 close $file
 
+# The start is timed by the same global route estimate as the changed layout, so that the change's paths are
+# held to the start's own worst setup slack and not to a figure of another extraction. The estimate read the
+# rerouted nets of ECO 1 up to 7 ps faster than extraction did, so the target has 10 ps above that slack.
 global_route -start_incremental
+estimate_parasitics -global_routing
+set margin [worst_setup]
+set target [expr {$margin + 10.0}]
+set start_slack [dict create]
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+               -slack_max $target] {
+  dict set start_slack [get_full_name [get_property $end endpoint]] [get_property $end slack]
+}
+puts "eco: the start's worst setup slack is [format %.1f $margin] ps by the global route's estimate,\
+paths through the change are held to [format %.1f $target] ps"
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(FILLER|DECAP)} $master]} {
+    dict set start_cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
+  }
+}
 
 set added {}
+set added_masters [dict create]
 set flops {}
 set flop_clock [dict create]
 set touched {}
+set change_nets {}
 set dead 0
 foreach line $patch {
   set words [split $line]
@@ -88,30 +169,34 @@ foreach line $patch {
     cell {
       lassign $words - name master
       lappend added [odb::dbInst_create $block [$db findMaster $master] $name]
+      dict set added_masters $name $master
     }
     register {
       lassign $words - name master
       set flop [odb::dbInst_create $block [scan_twin [$db findMaster $master]] $name]
       lappend added $flop
       lappend flops $flop
+      dict set added_masters $name [[$flop getMaster] getName]
     }
     output {
       lassign $words - name pin net
       set new_net [odb::dbNet_create $block $net]
       [[find_inst $name] findITerm $pin] connect $new_net
       lappend touched $new_net
+      lappend change_nets $new_net
     }
     input {
       lassign $words - name pin kind cell source net
       set inst [find_inst $name]
+      set net [patch_net $kind $cell $source $net]
       # a new flop takes the clock of its neighbours' leaf once it is placed
       if {[lsearch -exact $flops $inst] >= 0 && $pin eq "CLK"} {
-        dict set flop_clock $name $source
+        dict set flop_clock $name [clock_root $net]
         continue
       }
-      set net [patch_net $kind $cell $source $net]
       [$inst findITerm $pin] connect $net
       lappend touched $net
+      lappend change_nets $net
     }
     rewire {
       lassign $words - name pin kind cell source net
@@ -127,6 +212,7 @@ foreach line $patch {
         $iterm connect $net
       }
       lappend touched $net
+      lappend change_nets $net
     }
     dead {
       incr dead
@@ -136,7 +222,6 @@ foreach line $patch {
     }
   }
 }
-puts "eco: [llength $added] cells added, [llength $flops] of them flops, $dead old cells left without loads"
 
 # Each added cell starts at the centre of the placed cells that it connects to, in the order of the patch,
 # which has every cell after those that drive it.
@@ -238,12 +323,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-puts "eco: $removed_fill fill cells made room"
 
-# new flops join the clock leaf and the scan chain of the nearest flop on their clock
+# New flops join the clock leaf and the scan chain of the nearest flop on their clock, behind it. Where that
+# flop ends its chain the new flop goes ahead of it instead, because the chain must keep ending on a register
+# that reset clears, so that scan_out is known after reset.
 set file [open $::env(ECO_CHAINS)]
 set chains [split [string trim [read $file]] \n]
 close $file
+set roots [dict create]
 foreach flop $flops {
   lassign [centre $flop] x y
   set by_distance {}
@@ -255,7 +342,11 @@ foreach flop $flops {
   }
   set nearest ""
   foreach entry [lsort -integer -index 0 $by_distance] {
-    if {[clock_source [net_of [lindex $entry 1] CLK]] eq [dict get $flop_clock [$flop getName]]} {
+    set leaf [net_of [lindex $entry 1] CLK]
+    if {![dict exists $roots $leaf]} {
+      dict set roots $leaf [clock_root $leaf]
+    }
+    if {[dict get $roots $leaf] eq [dict get $flop_clock [$flop getName]]} {
       set nearest [lindex $entry 1]
       break
     }
@@ -266,32 +357,39 @@ foreach flop $flops {
   foreach pin {CLK SE} {
     [$flop findITerm $pin] connect [net_of $nearest $pin]
   }
-  set link [net_of $nearest QN]
-  set next_si ""
-  foreach iterm [$link getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $flop} {
-      set next_si $iterm
-    }
-  }
-  [$flop findITerm SI] connect $link
-  if {$next_si ne ""} {
-    $next_si disconnect
-    $next_si connect [net_of $flop QN]
-  } else {
-    foreach bterm [$link getBTerms] {
-      $bterm connect [net_of $flop QN]
-    }
-  }
-  lappend touched $link [net_of $flop QN] [net_of $flop CLK] [net_of $flop SE]
+
   set name [string map {\\ {}} [$nearest getName]]
   set index [lsearch -exact [lmap row $chains {lindex [split $row \t] 3}] $name]
   if {$index < 0} {
     error "$name is in no scan chain of $::env(ECO_CHAINS)"
   }
   lassign [split [lindex $chains $index] \t] chain position clock
-  set row [join [list $chain [expr {$position + 1}] $clock [string map {\\ {}} [$flop getName]] [[$flop getMaster] getName]] \t]
-  set chains [linsert $chains [expr {$index + 1}] $row]
-  for {set later [expr {$index + 2}]} {$later < [llength $chains]} {incr later} {
+  lassign [split [lindex $chains [expr {$index + 1}]] \t] next_chain next_position - next_name
+  if {$next_chain eq $chain && $next_position == $position + 1} {
+    set follower [find_inst $next_name]
+    incr index
+    incr position
+    set place "between $name and $next_name"
+  } else {
+    set follower $nearest
+    set place "ahead of $name, which ends the chain"
+  }
+
+  set output [net_of $flop QN]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block [$flop getName]_scan_q]
+    [$flop findITerm QN] connect $output
+  }
+  set scan_in [$follower findITerm SI]
+  set link [$scan_in getNet]
+  [$flop findITerm SI] connect $link
+  $scan_in disconnect
+  $scan_in connect $output
+  lappend touched $link $output [net_of $flop CLK] [net_of $flop SE]
+
+  set row [join [list $chain $position $clock [string map {\\ {}} [$flop getName]] [[$flop getMaster] getName]] \t]
+  set chains [linsert $chains $index $row]
+  for {set later [expr {$index + 1}]} {$later < [llength $chains]} {incr later} {
     set fields [split [lindex $chains $later] \t]
     if {[lindex $fields 0] ne $chain} {
       break
@@ -299,7 +397,7 @@ foreach flop $flops {
     lset fields 1 [expr {[lindex $fields 1] + 1}]
     lset chains $later [join $fields \t]
   }
-  puts "eco: [$flop getName] clocked from [[net_of $nearest CLK] getName], after [$nearest getName] in chain $chain"
+  puts "eco: [$flop getName] clocked from [[net_of $nearest CLK] getName], in chain $chain $place"
 }
 set file [open $build_dir/scan_chains.tsv w]
 puts $file [join $chains \n]
@@ -314,11 +412,86 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file $build_dir/eco_global_route_congestion.rpt
 
-# Paths that the change made late are mended by threshold voltage alone, because a cell's twin of another
-# threshold voltage has its footprint and pins, so every cell and wire stays. The repair command was not
-# used: it swapped 1,664 cells across the die and added hold buffers at a scan input of the shift mode.
+# Paths through the change that end under the target are mended by threshold voltage alone. A twin of
+# another threshold voltage has the cell's footprint and pins, so every cell and wire stays. Paths that the
+# change does not pass keep their cells, and added cells on a path go faster before cells of the start,
+# because only the start's cells count as resized. The repair command was not used: it swapped 1,664 cells
+# across the die and added hold buffers at a scan input of the shift mode.
 estimate_parasitics -global_routing
-puts "eco: [speed_up_paths 10 4] cells took a faster threshold voltage"
+set change_pins {}
+foreach net [lsort -unique $change_nets] {
+  foreach iterm [$net getITerms] {
+    lappend change_pins [sta::db_to_sta_pin $iterm]
+  }
+}
+set added_names [dict create]
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+for {set round 0} {$round < 30} {incr round} {
+  set candidates {}
+  set shared [dict create]
+  foreach end [late_change_paths $change_pins $target $start_slack] {
+    set cells [swappable_cells $end]
+    dict for {cell twin} $cells {
+      dict incr shared $cell
+    }
+    lappend candidates $cells
+  }
+  if {$round == 0} {
+    set late_before [llength $candidates]
+  }
+
+  # every added cell of a late path, else the one cell of the start that most late paths share
+  set swaps [dict create]
+  foreach cells $candidates {
+    set fresh [dict filter $cells script {cell twin} {dict exists $added_names [get_full_name $cell]}]
+    if {[dict size $fresh] > 0} {
+      set swaps [dict merge $swaps $fresh]
+      continue
+    }
+    set best ""
+    dict for {cell twin} $cells {
+      if {$best eq "" || [dict get $shared $cell] > [dict get $shared $best]} {
+        set best $cell
+      }
+    }
+    if {$best ne ""} {
+      dict set swaps $best [dict get $cells $best]
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    break
+  }
+  dict for {cell twin} $swaps {
+    replace_cell $cell $twin
+  }
+}
+
+# An endpoint that stays late has its other paths through the change under the target made faster too,
+# because extraction can reorder paths that the estimate puts a few ps apart.
+set stuck {}
+foreach end [late_change_paths $change_pins $target $start_slack] {
+  lappend stuck [get_property $end endpoint]
+}
+set stuck [lsort -unique $stuck]
+if {[llength $stuck] > 0} {
+  set swaps [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -through $change_pins -to $stuck \
+                 -group_path_count 10000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $target] {
+    set swaps [dict merge $swaps [swappable_cells $end]]
+  }
+  dict for {cell twin} $swaps {
+    replace_cell $cell $twin
+  }
+}
+set late [late_change_paths $change_pins $target $start_slack]
+set summary "eco: $late_before paths through the change were late before threshold swaps, [llength $late] after"
+if {[llength $late] > 0} {
+  set worst [lindex [lsort -real [lmap end $late {get_property $end slack}]] 0]
+  append summary ", the worst at [format %.1f $worst] ps"
+}
+puts $summary
 report_stage eco_global_route
 
 # fill, then detailed route, as in the base flow
@@ -352,3 +525,42 @@ write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
 report_stage final
+
+# footprint against the start
+set moved 0
+set removed 0
+set resized [dict create]
+set added_swaps 0
+dict for {name state} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr removed
+    continue
+  }
+  lassign $state master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
+    regexp {_(R|L|SL)$} $master -> from
+    regexp {_(R|L|SL)$} $now -> to
+    dict incr resized "[dict get {R RVT L LVT SL SLVT} $from] to [dict get {R RVT L LVT SL SLVT} $to]"
+  }
+}
+foreach inst $added {
+  if {[[$inst getMaster] getName] ne [dict get $added_masters [$inst getName]]} {
+    incr added_swaps
+  }
+}
+set resized_count [tcl::mathop::+ 0 {*}[dict values $resized]]
+set reason ""
+if {$resized_count > 0} {
+  set reason " ([join [lmap {class count} $resized {string cat $count " " $class}] {, }]) on paths through the\
+change under the target"
+}
+puts "eco: [llength $added] cells added ([expr {[llength $added] - [llength $flops]}] gates of the change,\
+[llength $flops] flops in existing clock leaves and scan chains), $moved moved, $removed removed,\
+$resized_count resized$reason"
+puts "eco: $added_swaps added cells took a faster threshold voltage, $removed_fill fill cells made room, $dead old\
+cells left without loads"
