@@ -158,6 +158,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 2 edges
      - 0
      - 22,173
+   * - 11 chains end on reset registers, LVT sch twins
+     - 8,380
+     - sign-off, SIGNOFF PASS (release)
+     - +37.2
+     - 0
+     - +7.7
+     - 3 edges
+     - 0
+     - 22,203
    * - 10 ECO 1 and ECO 2 on the base's routed database
      - 8,380
      - sign-off of both revisions
@@ -181,3 +190,4 @@ Records
 - Run 08: scan input buffers and shift hold
 - Run 09: whole sign-off of the base revision
 - Run 10: whole sign-off of the two engineering-change revisions
+- Run 11: scan chains that end on reset registers
