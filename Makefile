@@ -67,7 +67,7 @@ LAYOUT_eco2 := $(BUILD)/eco2/pd
 SIGNOFF_CONFIG_base := $(CONFIG)
 SIGNOFF_CONFIG_eco1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_eco2 := signoff/$(TOP)_eco2.toml
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
 
 # The project's own checks on a revision's routed layout, each revision in a checks folder of its own.
@@ -93,8 +93,8 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
 # Every level from a clean checkout to GDS, the engineering-change revisions included, their hand-off views,
-# then the whole sign-off of each revision, one at a time, and the project's own checks on each layout. Each
-# part runs even when an earlier one fails.
+# then the whole sign-off of each revision under the release bars, one at a time, with its figures written to
+# the runs table, and the project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
