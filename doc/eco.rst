@@ -159,16 +159,15 @@ with the scan outputs left out, before the layout is touched.
      - Bench runs
      - New case before the change
    * - ECO 1
-     - 9 of 11 pass. backpressure and tb_reset fail as they do on the base.
+     - all 11 pass
      - fails on the base RTL: the cut of 100 Mb/s at alpha 512 is 99
    * - ECO 2
-     - 8 of 11 pass. tb_reset fails as on the base. workload and config
-       stop where the reference model would have to follow more than 4096
-       states of one flow (4689 and 6127).
+     - all 11 pass
      - fails on the RTL of ECO 1, in both lanes
 
-The failures listed are those of the testbench at the time of writing, and no
-run has shown a difference from the reference model.
+Both revisions ran on the testbench that the base passes, with the victim
+check of the miss run, the 1 ps time precision, the timebase reset check and
+the reference model's bound of 16,384 states of a flow.
 
 Layout change
 =============
