@@ -432,10 +432,22 @@ def embedding(library, compiled, dead_master, new_master):
     return pins
 
 
-def rectify(old, old_order, old_value, new, new_value, library, compiled, changed, new_by_value, cost_of):
+def levels(netlist, order, known):
+    """gates in series from the ports, registers and macros to each net, where known may fix a net's level"""
+    level = {}
+    for name in order:
+        depth = 1 + max((level.get(net, 0) for net in netlist.inputs[name].values()), default=0)
+        for net in netlist.outputs[name].values():
+            level[net] = known(net, depth)
+    return level
+
+
+def rectify(old, old_order, old_value, new, new_value, library, compiled, changed, new_by_value, cost_of,
+            level_of):
     """Old nets whose function alone can be changed to give every register and output behind them their new
-    inputs. Each comes with a net that has the needed values, from either netlist, and the cost in added
-    gates. changed holds the named pins whose inputs differ."""
+    inputs. Each comes with a net that has the needed values, from either netlist, the cost in added gates
+    and the gate levels that it adds in front of the sinks. changed holds the named pins whose inputs
+    differ."""
     readers = defaultdict(list)
     for cell, pins in old.inputs.items():
         for pin, net in pins.items():
@@ -499,6 +511,16 @@ def rectify(old, old_order, old_value, new, new_value, library, compiled, change
         must_zero = fits[0] & ~fits[1] & MASK
         care = must_one | must_zero
         outputs = {net for cell in gates for net in old.outputs[cell].values()} | {target}
+
+        # the latest level at which the new function can arrive without deepening any sink
+        distance = {target: 0}
+        for cell in sorted(gates, key=position.get):
+            steps = [distance[net] for net in old.inputs[cell].values() if net in distance]
+            for net in old.outputs[cell].values():
+                distance[net] = 1 + max(steps)
+        sink_nets = {old.inputs[cell][pin] if cell != "-" else pin for cell, pin in sinks}
+        spare = min(level_of("old", net) - distance[net] for net in sink_nets)
+
         best = None
         for source, values in new_by_value:
             for value, nets in values.items():
@@ -506,8 +528,11 @@ def rectify(old, old_order, old_value, new, new_value, library, compiled, change
                     continue
                 for net in nets:
                     cost = cost_of(source, net, outputs)
-                    if cost is not None and (best is None or cost < best[2]):
-                        best = (source, net, cost)
+                    if cost is None:
+                        continue
+                    deeper = max(0, level_of(source, net) - spare)
+                    if best is None or (deeper, cost) < (best[3], best[2]):
+                        best = (source, net, cost, deeper)
         if best is not None:
             found.append((target, sinks, gates, best))
     return found, readers
@@ -768,14 +793,22 @@ def main():
             stack.extend(new.inputs[cell].values())
         return count
 
+    # Gate levels stand in for timing. Of the nets that fix the same changed pins, the one that puts the
+    # fewest levels in front of the registers behind it is taken, and then the one with the fewest gates.
+    old_level = levels(old, old_order, lambda net, depth: depth)
+    new_level = levels(new, new_order, lambda net, depth: old_level.get(match[net], 0) if net in match else depth)
+
+    def level_of(source, net):
+        return old_level.get(net, 0) if source == "old" else new_level.get(net, 0)
+
     retargets = []
     if changed:
         found, old_readers = rectify(old, old_order, old_value, new, new_value, library, compiled, changed,
-                                     new_by_value, cost_of)
-        found.sort(key=lambda item: (-len(item[1] & set(changed)), item[3][2]))
+                                     new_by_value, cost_of, level_of)
+        found.sort(key=lambda item: (-len(item[1] & set(changed)), item[3][3], item[3][2]))
         taken_sinks = set()
         taken_gates = set()
-        for target, target_sinks, gates, (source, net, cost) in found:
+        for target, target_sinks, gates, (source, net, cost, deeper) in found:
             covered = target_sinks & set(changed)
             if target_sinks & taken_sinks or gates & taken_gates or target in taken_gates:
                 continue
@@ -789,9 +822,9 @@ def main():
                 continue
             taken_sinks |= target_sinks
             taken_gates |= gates | {target}
-            retargets.append((target, source, net, cost, covered))
+            retargets.append((target, source, net, cost, covered, deeper))
         rewires = [(cell, pin, net) for cell, pin, net in rewires if (cell, pin) not in taken_sinks]
-        for target, source, net, cost, covered in retargets:
+        for target, source, net, cost, covered, deeper in retargets:
             for cell, pin in old_readers[target]:
                 rewires.append((cell, pin, ("old", net) if source == "old" else net))
     checks = prover.checks
@@ -911,9 +944,9 @@ def main():
     if args.netlist:
         write_patched(args.netlist, old, new, added, added_registers, new_name, rewires, net_ref)
 
-    for target, source, net, cost, covered in retargets:
+    for target, source, net, cost, covered, deeper in retargets:
         print(f"eco: net {target} takes the function of {source} net {net} for {len(covered)} changed pins, "
-              f"{cost} gates")
+              f"{cost} gates, {deeper} levels deeper")
     print(f"eco: {len(added)} gates and {len(added_registers)} registers added, {len(reuse)} dead gates reused, "
           f"{len(rewires)} pins rewired, {len(dead)} old gates left without loads; "
           f"{structural} new gates matched by structure, {functional} by proof ({checks} checks, "
