@@ -235,6 +235,63 @@ the change does not pass are left alone. The earlier rule swapped the cells of
 paths anywhere in the die that the estimate put under 10 ps, the base's own
 paths included.
 
+Threshold voltage ran out on the grant path of ECO 2 in lane 0, whose cells were
+all SLVT already. A path that is still late then has cells on it take the next
+larger drive of the same function (AO331x1 to AO331x2, BUFx2 to BUFx3). The
+added cells are tried first, then the cells of the start. A larger cell keeps
+its origin and covers the fill on its right, so no cell of the start moves. Only
+an added cell may grow to the left instead. A cell without that much fill beside
+it keeps its size. Registers, clock gates and cells within 10 ps of a hold limit
+are not sized. A larger drive is kept only where its endpoint gets faster and the
+worst path of the design does not get slower, because its input load slows the
+driver ahead of it. The nets of every resized cell are routed again. The log
+gives the sizing in one line::
+
+   eco: 0 added cells and 9 cells of the start took a larger drive in 15 tries,
+   59 more had no fill beside them, 9 fill cells made room (2 BUFx2 to BUFx3,
+   1 OR3x1 to OR3x2, 1 AND3x1 to AND3x2, 1 INVx5 to INVx6, 2 AND2x2 to AND2x4,
+   2 INVx1 to INVx2)
+
+Those are the figures of ECO 2 on the ECO 1 of run 11, with cell names
+shortened here. The two added cells of the worst path that have a larger twin
+(AO331x1 and INVx1) had no fill beside them. The slack below is the flow's own,
+after extraction at the slow corner for setup and the fast one for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - ECO 1
+     - ECO 2 before sizing
+     - ECO 2 with sizing
+   * - ``u_lane0.u_sch_queue.count[1]`` setup (ps)
+     - not a path of the change
+     - -2.9
+     - +33.1
+   * - ``u_lane0.u_sch_queue.in_ready`` setup (ps)
+     - not a path of the change
+     - +1.7
+     - +38.9
+   * - Worst setup (ps)
+     - +29.0
+     - -2.9
+     - +29.0
+   * - Worst hold (ps)
+     - +8.0
+     - +8.0
+     - +8.0
+   * - Cells of the start upsized
+     - 0
+     - 0
+     - 9
+
+ECO 1 has no late path left after its threshold swaps, so sizing leaves it as
+it was. The worst setup path of ECO 2 is then that of ECO 1 in lane 1
+(``u_lane1.u_rate_pipe.w_context[3]``). Sign-off's frozen and slack checks
+passed on the sized ECO 2, with setup at +46.3 ps and hold at +7.7 ps over every
+mode and corner, and no cell of the base moved.
+
 The log gives the footprint of each run in two lines, such as those of ECO 2
 in the trial below::
 

@@ -117,6 +117,69 @@ proc swappable_cells {end} {
   return $cells
 }
 
+# the next larger drive of the same function and threshold voltage, or nothing for registers, clock gates and
+# the largest drive
+proc larger_twin {master} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master] ||
+      ![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_(?:R|L|SL))$} $master -> function drive suffix] ||
+      ![dict exists $::drive_steps $function$suffix]} {
+    return ""
+  }
+  set strength [drive_strength $drive]
+  foreach step [lsort -real -index 0 [dict get $::drive_steps $function$suffix]] {
+    if {[lindex $step 0] > $strength} {
+      return [lindex $step 1]
+    }
+  }
+  return ""
+}
+
+proc drive_strength {drive} {
+  set value [string map {p .} [string trimright $drive f]]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [expr {double($value)}]
+}
+
+# the fill that a wider cell would cover on one side of it, or nothing where fill does not reach that far
+proc fill_beside {inst extra side} {
+  set box [$inst getBBox]
+  if {![dict exists $::fill_by_row [$box yMin]]} {
+    return ""
+  }
+  set fill [dict get $::fill_by_row [$box yMin]]
+  set covered {}
+  if {$side eq "right"} {
+    set edge [$box xMax]
+    foreach entry $fill {
+      if {[lindex $entry 0] == $edge} {
+        lappend covered [lindex $entry 2]
+        set edge [lindex $entry 1]
+        if {$edge - [$box xMax] >= $extra} {
+          return $covered
+        }
+      }
+    }
+  } else {
+    set edge [$box xMin]
+    foreach entry [lreverse $fill] {
+      if {[lindex $entry 1] == $edge} {
+        lappend covered [lindex $entry 2]
+        set edge [lindex $entry 0]
+        if {[$box xMin] - $edge >= $extra} {
+          return $covered
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc endpoint_slack {endpoint} {
+  return [get_property [find_timing_paths -path_delay max -scenes slow -to $endpoint -group_path_count 1] slack]
+}
+
 proc worst_setup {} {
   set worst ""
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
@@ -485,6 +548,169 @@ if {[llength $stuck] > 0} {
     replace_cell $cell $twin
   }
 }
+
+# Paths that stay late are mended by a larger drive of the same function, on the added cells first and then on
+# cells of the start. A larger cell keeps its origin and covers the fill on its right, and only an added cell
+# may grow to the left instead, so no cell of the start moves. A swap is kept only where its endpoint gets
+# faster and the worst path of the design does not get slower, because the larger input load slows the
+# cell's driver and whatever else that driver feeds.
+set drive_steps [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_(?:R|L|SL))$} $name -> function drive suffix]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      dict lappend drive_steps $function$suffix [list [drive_strength $drive] $name]
+    }
+  }
+}
+set fill_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend fill_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+dict for {row fill} $fill_by_row {
+  dict set fill_by_row $row [lsort -integer -index 0 $fill]
+}
+
+global_route -start_incremental
+set upsized [dict create]
+set upsized_added 0
+set upsized_start 0
+set sizing_fill 0
+set sizing_tries 0
+set sizing_crowded 0
+set sized_nets {}
+for {set round 0} {$round < 3} {incr round} {
+  set rejected [dict create]
+  set endpoints {}
+  foreach end [late_change_paths $change_pins $target $start_slack] {
+    set endpoint [get_property $end endpoint]
+    lappend endpoints [list [get_property $end slack] [get_full_name $endpoint] $endpoint]
+  }
+  set kept_before [dict size $upsized]
+  foreach entry [lsort -real -index 0 $endpoints] {
+    set endpoint [lindex $entry 2]
+    set goal $target
+    if {[dict exists $start_slack [lindex $entry 1]]} {
+      set goal [expr {min($goal, [dict get $start_slack [lindex $entry 1]])}]
+    }
+    set path [find_timing_paths -path_delay max -scenes slow -through $change_pins -to $endpoint -group_path_count 1]
+    set fresh {}
+    set old {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output" || [get_property $pin slack_min] < 10.0} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[dict exists $added_names $name]} {
+        lappend fresh $name
+      } else {
+        lappend old $name
+      }
+    }
+
+    foreach name [concat $fresh $old] {
+      if {[endpoint_slack $endpoint] >= $goal} {
+        break
+      }
+      if {[dict exists $rejected $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set twin [larger_twin [$master getName]]
+      if {$twin eq ""} {
+        continue
+      }
+      set extra [expr {[[$db findMaster $twin] getWidth] - [$master getWidth]}]
+      set side right
+      set cover [fill_beside $inst $extra right]
+      if {$cover eq "" && [dict exists $added_names $name]} {
+        set side left
+        set cover [fill_beside $inst $extra left]
+      }
+      if {$cover eq ""} {
+        dict set rejected $name 1
+        incr sizing_crowded
+        continue
+      }
+
+      incr sizing_tries
+      set endpoint_before [endpoint_slack $endpoint]
+      set worst_before [worst_setup]
+      set location [$inst getLocation]
+      replace_cell [get_cells $name] $twin
+      if {$side eq "left"} {
+        $inst setLocation [expr {[lindex $location 0] - $extra}] [lindex $location 1]
+      }
+      if {[endpoint_slack $endpoint] < $endpoint_before + 0.1 || [worst_setup] < $worst_before - 0.05} {
+        replace_cell [get_cells $name] [$master getName]
+        $inst setLocation {*}$location
+        dict set rejected $name 1
+        continue
+      }
+
+      set row [[$inst getBBox] yMin]
+      foreach fill $cover {
+        set index [lsearch -exact -index 2 [dict get $fill_by_row $row] $fill]
+        dict set fill_by_row $row [lreplace [dict get $fill_by_row $row] $index $index]
+        odb::dbInst_destroy $fill
+        incr sizing_fill
+      }
+      if {![dict exists $upsized $name]} {
+        dict set upsized $name [$master getName]
+        if {[dict exists $added_names $name]} {
+          incr upsized_added
+        } else {
+          incr upsized_start
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend sized_nets $net
+        }
+      }
+    }
+  }
+  if {[dict size $upsized] == $kept_before} {
+    break
+  }
+}
+
+# Wider cells move their pins, so their nets are routed again.
+foreach net [lsort -unique $sized_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set steps [dict create]
+dict for {name from} $upsized {
+  dict incr steps "$from to [[[$block findInst $name] getMaster] getName]"
+}
+set summary "eco: $upsized_added added cells and $upsized_start cells of the start took a larger drive in\
+$sizing_tries tries, $sizing_crowded more had no fill beside them, $sizing_fill fill cells made room"
+if {[dict size $steps] > 0} {
+  append summary " ([join [lmap {step count} $steps {string cat $count " " $step}] {, }])"
+}
+puts $summary
+
 set late [late_change_paths $change_pins $target $start_slack]
 set summary "eco: $late_before paths through the change were late before threshold swaps, [llength $late] after"
 if {[llength $late] > 0} {
@@ -541,15 +767,16 @@ dict for {name state} $start_cells {
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
     incr moved
   }
-  set now [[$inst getMaster] getName]
-  if {$now ne $master} {
-    regexp {_(R|L|SL)$} $master -> from
-    regexp {_(R|L|SL)$} $now -> to
+  regexp {_(R|L|SL)$} $master -> from
+  regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> to
+  if {$to ne $from} {
     dict incr resized "[dict get {R RVT L LVT SL SLVT} $from] to [dict get {R RVT L LVT SL SLVT} $to]"
   }
 }
 foreach inst $added {
-  if {[[$inst getMaster] getName] ne [dict get $added_masters [$inst getName]]} {
+  regexp {_(R|L|SL)$} [dict get $added_masters [$inst getName]] -> from
+  regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> to
+  if {$to ne $from} {
     incr added_swaps
   }
 }
@@ -561,6 +788,6 @@ change under the target"
 }
 puts "eco: [llength $added] cells added ([expr {[llength $added] - [llength $flops]}] gates of the change,\
 [llength $flops] flops in existing clock leaves and scan chains), $moved moved, $removed removed,\
-$resized_count resized$reason"
+$resized_count resized$reason, $upsized_start upsized"
 puts "eco: $added_swaps added cells took a faster threshold voltage, $removed_fill fill cells made room, $dead old\
 cells left without loads"
