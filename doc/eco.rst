@@ -211,6 +211,18 @@ scan shift simulation passed on all 16 chains with every chain end unchanged.
 Under the earlier rule a flop went behind the last register of its chain and
 its output was left open, and the same simulation failed on those chains.
 
+``make eco-scan-case`` repeats the test on the current base. It writes the
+patch from the base's routed database and chain list and lays it out under
+``build/checks/eco_scan_case``. There the stage added the 17 flops and moved no
+cell, three went ahead of the last register of their chain, every chain passed
+the scan shift with its end unchanged (887 to 891 flops on ``clk``, 15 on
+``tb_clk``), and the four-state run found no unknown control output in 774
+``clk`` edges. ``make eco-scan-case-fails`` shows that the shift fails with the
+base's chain list, which lacks all 17 flops. Note that the stage does not
+repair hold. One test flop, fed straight from a register on an earlier leaf,
+misses hold by 15.9 ps at the fast corner, and the worst hold slack of the case
+is -18.7 ps against +8.0 ps on the base.
+
 Timing repair
 -------------
 

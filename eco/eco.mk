@@ -132,3 +132,97 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 eco: $(ECO_REVISIONS)
 
 .PHONY: eco
+
+# New flops of a change join the clock leaf and scan chain of the nearest flop on their clock. No revision adds
+# a flop, so a test patch adds one beside the last register of every chain and one on a gated leaf, and the
+# change stage lays it out on a copy of the routed base.
+SCAN_CASE_DIR := $(CHECKS_DIR)/eco_scan_case
+SCAN_CASE_START := $(PD_DIR)/final
+SCAN_CASE_CHAINS := $(PD_DIR)/scan_chains.tsv
+
+# The base is read, never built, so that this case leaves its folder alone.
+$(SCAN_CASE_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SCAN_CASE_START).odb $(SCAN_CASE_START).def $(SCAN_CASE_CHAINS) tests/cases/eco_scan_patch.tcl flow/eco.tcl $(PD_COMMON) $(PD_TIMING),$(PNR_VERSION))
+
+$(SCAN_CASE_DIR)/patch.txt: $(SCAN_CASE_DIR)/inputs.sha256
+	SCAN_CASE_START=$(SCAN_CASE_START).odb SCAN_CASE_CHAINS=$(SCAN_CASE_CHAINS) SCAN_CASE_PATCH=$@ TMPDIR=/tmp \
+	  $(PNR_RUN) tests/cases/eco_scan_patch.tcl > $(SCAN_CASE_DIR)/patch.log 2>&1 || { rm -f $@; tail -n 20 $(SCAN_CASE_DIR)/patch.log; exit 1; }
+	tail -n 1 $(SCAN_CASE_DIR)/patch.log
+
+$(SCAN_CASE_DIR)/pd/final.def: $(SCAN_CASE_DIR)/patch.txt
+	rm -rf $(SCAN_CASE_DIR)/pd
+	mkdir -p $(SCAN_CASE_DIR)/pd
+	PD_BUILD=$(SCAN_CASE_DIR)/pd PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) ECO_START=$(SCAN_CASE_START).odb \
+	ECO_PATCH=$(SCAN_CASE_DIR)/patch.txt ECO_PREFIX=scan_case_ ECO_CHAINS=$(SCAN_CASE_CHAINS) TMPDIR=/tmp \
+	  $(PNR_RUN) flow/eco.tcl > $(SCAN_CASE_DIR)/pd/eco.log 2>&1 || { rm -f $@; tail -n 20 $(SCAN_CASE_DIR)/pd/eco.log; exit 1; }
+	grep '^eco: ' $(SCAN_CASE_DIR)/pd/eco.log
+	grep 'Number of violations' $(SCAN_CASE_DIR)/pd/eco.log | tail -n 1
+
+SCAN_CASE_NETLIST := $(SCAN_CASE_DIR)/netlists/final.v
+
+# last register of each chain; arguments: chain list, output
+define chain_ends
+awk -F'\t' 'NR > 1 && $$2 + 0 >= position[$$1] {position[$$1] = $$2 + 0; name[$$1] = $$4} \
+  END {for (chain in name) print chain, name[chain]}' $(1) | sort -n > $(2)
+endef
+
+# Each added flop must be listed once and clocked from a leaf net of the base, and every chain must still end
+# on the register that ended it in the base. argument: chain list
+define scan_case_chains
+@awk '$$1 == "register" {print $$2}' $(SCAN_CASE_DIR)/patch.txt > $(SCAN_CASE_DIR)/added.txt
+@test -s $(SCAN_CASE_DIR)/added.txt || { echo "the test patch adds no flop"; exit 1; }
+@status=0; \
+for flop in $$(cat $(SCAN_CASE_DIR)/added.txt); do \
+  listed=$$(awk -F'\t' -v flop=$$flop '$$4 == flop' $(1) | wc -l); \
+  leaf=$$(awk -v flop=$$flop '$$2 == flop {sub(/^.*\.CLK\(/, ""); sub(/\).*$$/, ""); print}' $(SCAN_CASE_NETLIST)); \
+  shared=$$(grep -cF ".CLK($$leaf)" $(SCAN_CASE_NETLIST)); \
+  if [ $$listed -ne 1 ]; then echo "$$flop is listed $$listed times in $(1)"; status=1; fi; \
+  if [ -z "$$leaf" ] || [ $$shared -lt 2 ] || ! grep -q -- "^ *- $$leaf " $(SCAN_CASE_START).def; then \
+    echo "$$flop is clocked from '$$leaf', which is no leaf of the base"; status=1; fi; \
+done; \
+exit $$status
+@$(call chain_ends,$(SCAN_CASE_CHAINS),$(SCAN_CASE_DIR)/ends_base.txt)
+@$(call chain_ends,$(1),$(SCAN_CASE_DIR)/ends_eco.txt)
+@diff $(SCAN_CASE_DIR)/ends_base.txt $(SCAN_CASE_DIR)/ends_eco.txt || { echo "a chain end changed in $(1)"; exit 1; }
+@echo "eco-scan-case: $$(wc -l < $(SCAN_CASE_DIR)/added.txt) added flops listed and on leaves of the base, $$(wc -l < $(SCAN_CASE_DIR)/ends_eco.txt) chain ends unchanged"
+endef
+
+# The stage's own chain list must carry the new flops through the shift, and scan_out must be known after reset.
+eco-scan-case: $(SCAN_CASE_DIR)/pd/final.def $(SIM_CELLS)
+	$(call layout_netlist,$(SCAN_CASE_DIR)/pd/final.def,$(SCAN_CASE_NETLIST))
+	$(call scan_shift,$(SCAN_CASE_DIR)/scan,$(SCAN_CASE_NETLIST),$(SCAN_CASE_DIR)/pd/scan_chains.tsv)
+	$(call scan_case_chains,$(SCAN_CASE_DIR)/pd/scan_chains.tsv)
+	$(call simulate,$(SCAN_CASE_DIR)/xprop/run.log,$(NETLIST_SIM) $(SCAN_CASE_NETLIST) tests/xprop_tb.sv,velella_rp_xprop_tb,XPROP)
+
+# The shift must fail with the base's chain list, which lacks the added flops. The chain check must fail on that
+# list, on the stage's list with the last two registers of every chain swapped, and on a netlist copy that
+# clocks one added flop from a net of its own.
+eco-scan-case-fails: $(SCAN_CASE_DIR)/pd/final.def $(SIM_CELLS)
+	$(call layout_netlist,$(SCAN_CASE_DIR)/pd/final.def,$(SCAN_CASE_NETLIST))
+	@if $(CHECK_MAKE) eco-scan-case-stale > $(SCAN_CASE_DIR)/stale.txt 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/stale.txt; echo "the shift passed with the base's chain list"; exit 1; fi
+	grep -E 'is on no listed chain|problems in' $(SCAN_CASE_DIR)/stale.txt | tail -n 2
+	grep -q '^scan_chains: scan_case_flop_[0-9]* (SDF.*) is on no listed chain' $(SCAN_CASE_DIR)/stale.txt
+	@if $(CHECK_MAKE) eco-scan-case-chains SCAN_CASE_LIST=$(SCAN_CASE_CHAINS) > $(SCAN_CASE_DIR)/unlisted.txt 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/unlisted.txt; echo "the chain check passed the base's chain list"; exit 1; fi
+	grep -m 1 'is listed 0 times' $(SCAN_CASE_DIR)/unlisted.txt
+	awk -F'\t' -v OFS='\t' 'NR == FNR {if (FNR > 1 && $$2 + 0 >= last[$$1]) last[$$1] = $$2 + 0; next} \
+	  FNR > 1 && $$2 + 0 == last[$$1] - 1 {$$2 = last[$$1]; print; next} FNR > 1 && $$2 + 0 == last[$$1] {$$2 = last[$$1] - 1} {print}' \
+	  $(SCAN_CASE_DIR)/pd/scan_chains.tsv $(SCAN_CASE_DIR)/pd/scan_chains.tsv > $(SCAN_CASE_DIR)/ends_swapped.tsv
+	@if $(CHECK_MAKE) eco-scan-case-chains SCAN_CASE_LIST=$(SCAN_CASE_DIR)/ends_swapped.tsv > $(SCAN_CASE_DIR)/swapped.txt 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/swapped.txt; echo "the chain check passed a list with other chain ends"; exit 1; fi
+	grep 'a chain end changed' $(SCAN_CASE_DIR)/swapped.txt
+	sed -E '/ scan_case_flop_16 \(/s/\.CLK\([^)]*\)/.CLK(scan_case_clock)/' $(SCAN_CASE_NETLIST) > $(SCAN_CASE_DIR)/netlists/own_clock.v
+	@if $(CHECK_MAKE) eco-scan-case-chains SCAN_CASE_LIST=$(SCAN_CASE_DIR)/pd/scan_chains.tsv \
+	    SCAN_CASE_NETLIST=$(SCAN_CASE_DIR)/netlists/own_clock.v > $(SCAN_CASE_DIR)/own_clock.txt 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/own_clock.txt; echo "the chain check passed a flop on a clock net of its own"; exit 1; fi
+	grep 'no leaf of the base' $(SCAN_CASE_DIR)/own_clock.txt
+	@echo "eco-scan-case-fails: the stale chain list, the changed chain ends and the new clock net were found"
+
+eco-scan-case-stale:
+	$(call scan_shift,$(SCAN_CASE_DIR)/stale,$(SCAN_CASE_NETLIST),$(SCAN_CASE_CHAINS))
+
+eco-scan-case-chains:
+	$(call scan_case_chains,$(SCAN_CASE_LIST))
+
+.PHONY: eco-scan-case eco-scan-case-fails eco-scan-case-stale eco-scan-case-chains
