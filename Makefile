@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-.PHONY: all signoff-ci early docs ci signoff FORCE
+.PHONY: all signoff-ci early docs ci signoff release FORCE
 all: synth
 
 include tools/tools.mk
@@ -67,7 +67,7 @@ LAYOUT_eco2 := $(BUILD)/eco2/pd
 SIGNOFF_CONFIG_base := $(CONFIG)
 SIGNOFF_CONFIG_eco1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_eco2 := signoff/$(TOP)_eco2.toml
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
 
 # The project's own checks on a revision's routed layout, each revision in a checks folder of its own.
@@ -87,14 +87,17 @@ own-checks-$(1):
 signoff-$(1):
 	signoff run $(SIGNOFF_CONFIG_$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
-.PHONY: own-checks-$(1) signoff-$(1)
+release-$(1):
+	signoff run $(SIGNOFF_CONFIG_$(1)) --release --out $(BUILD)/signoff/release-$(1)
+
+.PHONY: own-checks-$(1) signoff-$(1) release-$(1)
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
 # Every level from a clean checkout to GDS, the engineering-change revisions included, their hand-off views,
-# then the whole sign-off of each revision under the release bars, one at a time, with its figures written to
-# the runs table, and the project's own checks on each layout. Each part runs even when an earlier one fails.
+# then the whole sign-off of each revision, one at a time, with its figures written to the runs table, and the
+# project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
@@ -106,3 +109,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
+
+# The release bars compare every figure with the runs table, so the release runs follow make signoff once its
+# rows are committed.
+release:
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory release-$$revision || failed="$$failed release-$$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release failed:$$failed"; exit 1; fi; \
+	echo "make release passed"
