@@ -117,11 +117,17 @@ $(BUILD)/$(1)/pd/final.gds: $(BUILD)/$(1)/pd/final.def flow/gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/pd/final.def -rd gds_file=$$@ \
 	  > $(BUILD)/$(1)/pd/gds.log 2>&1 || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/pd/gds.log; exit 1; }
 
+# picture of the revision's layout, drawn by OpenROAD from the DEF
+$(BUILD)/$(1)/pd/final.png: $(BUILD)/$(1)/pd/final.def flow/image.tcl
+	PD_BUILD=$(BUILD)/$(1)/pd IMAGE_DEF=$(BUILD)/$(1)/pd/final.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen TMPDIR=/tmp \
+	  openroad -exit -no_splash flow/image.tcl > $(BUILD)/$(1)/pd/final_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/pd/final_image.log; exit 1; }
+
 $(1)-sources: $(BUILD)/$(1)/sources.done
 $(1)-bench: $(BUILD)/$(1)/bench/passed $(BUILD)/$(1)/before/failed
 $(1)-synth: $(BUILD)/$(1)/synth/$(TOP).v
 $(1)-patch: $(BUILD)/$(1)/patch_proved
-$(1)-layout: $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.gds
+$(1)-layout: $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.gds $(BUILD)/$(1)/pd/final.png
 $(1): $(1)-bench $(1)-patch $(1)-layout
 
 .PHONY: $(1)-sources $(1)-bench $(1)-synth $(1)-patch $(1)-layout $(1)
