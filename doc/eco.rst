@@ -299,8 +299,8 @@ after extraction at the slow corner for setup and the fast one for hold.
      - 9
 
 ECO 1 has no late path left after its threshold swaps, so sizing leaves it as
-it was. The worst setup path of ECO 2 is then that of ECO 1 in lane 1
-(``u_lane1.u_rate_pipe.w_context[3]``). Sign-off's frozen and slack checks
+it was. In the flow's own timing the worst setup path of ECO 2 is then that of
+ECO 1 in lane 1 (``u_lane1.u_rate_pipe.w_context[3]``). Sign-off's frozen and slack checks
 passed on the sized ECO 2, with setup at +46.3 ps and hold at +7.7 ps over every
 mode and corner, and no cell of the base moved.
 
@@ -316,9 +316,9 @@ in the trial below::
 Footprint
 ---------
 
-The figures below come from a trial of both revisions on the routed base of
-run 09, ECO 2 on the trial's ECO 1. The layout counts are the log's, against
-the database that each revision starts from.
+The figures below come from the clean run of both revisions on the base of
+run 11, ECO 2 on that run's ECO 1 (runs 12 and 13). The layout counts are the
+log's, against the database that each revision starts from.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +329,8 @@ the database that each revision starts from.
      - ECO 1
      - ECO 2
    * - Cells added, gates
-     - logic of the change, less dead gates reused (29 and 4)
-     - 133
+     - logic of the change, less dead gates reused (30 and 4)
+     - 132
      - 34
    * - Cells added, flops
      - registers of the change
@@ -340,40 +340,44 @@ the database that each revision starts from.
      - none, because the start is locked
      - 0
      - 0
-   * - Cells resized
-     - threshold voltage on late paths of the change
-     - 2
-     - 238
+   * - Cells resized, threshold voltage
+     - late paths of the change
+     - 25
+     - 394
+   * - Cells resized, drive
+     - late paths of the change whose cells were all SLVT
+     - 0
+     - 9
    * - Added cells at a faster threshold voltage
      - the same, counted as added
-     - 41
+     - 39
      - 13
    * - Fill cells removed
-     - room for the added cells
-     - 157
-     - 39
+     - room for the added and the larger cells
+     - 159
+     - 47
    * - Old gates left without loads
      - logic that the change replaced
-     - 17
-     - 24
+     - 19
+     - 26
 
 Sign-off's frozen and slack checks hold both revisions to the base, so the
-counts of ECO 2 include those of ECO 1. The last column is the earlier ECO 2,
-laid out with the global sweep, for comparison.
+counts of ECO 2 include those of ECO 1. The last column is the ECO 2 of run
+10, laid out on the base of run 09 with the global sweep, for comparison.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 16 16 16 16
 
-   * - Sign-off figure
-     - Base (run 09)
+   * - Sign-off figure (run 13)
+     - Base
      - ECO 1
      - ECO 2
-     - Earlier ECO 2
+     - ECO 2, run 10
    * - cells_added (at most 200)
      -
-     - 133
-     - 167
+     - 132
+     - 166
      - 167
    * - cells_moved (at most 400)
      -
@@ -382,35 +386,24 @@ laid out with the global sweep, for comparison.
      - 0
    * - cells_resized
      -
-     - 2
-     - 240
+     - 25
+     - 422
      - 519
-   * - nets_rerouted
-     -
-     - 336
-     - 464
-     - 469
    * - Setup slack, slow corner
-     - 34.9 ps
-     - 34.9 ps
-     - 16.3 ps
-     - 16.2 ps
+     - +37.2 ps
+     - +39.8 ps
+     - +46.3 ps
+     - +16.2 ps
    * - Hold slack, fast corner
-     - 5.1 ps
-     - 5.3 ps
-     - 4.6 ps
-     - 5.3 ps
-   * - Worst setup slack, project's own extraction
-     - 21.6 ps
-     - 21.6 ps
-     - 1.6 ps
-     - 0.7 ps
+     - +7.7 ps
+     - +7.7 ps
+     - +7.7 ps
+     - +5.3 ps
 
 Pins, outline, clock tree and placement are unchanged, and the router left no
-violation. The worst hold path of every column is the scan input of chain 3 in
-the shift mode at the fast corner. Its input delay is referenced to the
-register nearest the mean clock arrival, which differs from run to run, so its
-slack moves by some tenths of a ps that the change does not cause.
+violation. The worst hold path of every column of run 13 is a scan link in
+the miss queue of lane 0 at the fast corner, in both modes, which the changes
+do not touch.
 
 Setup of ECO 2
 --------------
@@ -453,6 +446,14 @@ the project's own extraction at the slow corner, were:
    * - Arbiter slot
      - 180.7 ps
      - 39.9 ps
+
+Those figures are of the trial on the base of run 09. On the base of run 11
+the threshold swaps alone left ECO 2 at -2.9 ps in the flow's own extracted
+timing, at ``u_lane0.u_sch_queue.count[1]``, and sign-off's slack check read
++16.8 ps. The nine larger drives of the sizing step then gave ECO 2 +46.3 ps at
+sign-off, and its worst setup path is now one that the change does not pass,
+from ``lane0_now`` into the refill sum of lane 0's rate pipeline. The added logic stays in front of the grant of lane 0, because the
+search found no later net of lane 0 that carries the whole precedence term.
 
 Before the change the pop's worst path started at ``sch0_req_valid`` and had
 +68.8 ps at sign-off. The threshold swaps of the earlier sweep did not cost the

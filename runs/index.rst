@@ -158,15 +158,6 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 2 edges
      - 0
      - 22,173
-   * - 11 chains end on reset registers, LVT sch twins
-     - 8,380
-     - sign-off, SIGNOFF PASS (release)
-     - +37.2
-     - 0
-     - +7.7
-     - 3 edges
-     - 0
-     - 22,203
    * - 10 ECO 1 and ECO 2 on the base's routed database
      - 8,380
      - sign-off of both revisions
@@ -176,6 +167,33 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - not run
      - 0
      - not measured
+   * - 11 chains end on reset registers, LVT sch twins
+     - 8,380
+     - sign-off, SIGNOFF PASS (release)
+     - +37.2
+     - 0
+     - +7.7
+     - 3 edges
+     - 0
+     - 22,203
+   * - 12 ECO 1 and ECO 2 on the base of run 11
+     - 8,380
+     - sign-off of both revisions, SIGNOFF PASS
+     - +39.8, +46.3
+     - 0
+     - +7.7, +7.7
+     - not run
+     - 0
+     - not measured
+   * - 13 make signoff in a clean clone, all three revisions
+     - 8,380
+     - sign-off of base, ECO 1 and ECO 2, SIGNOFF PASS
+     - +37.2, +39.8, +46.3
+     - 0
+     - +7.7
+     - 3 edges (base)
+     - 0
+     - 22,203 (base)
 
 Records
 -------
@@ -191,3 +209,5 @@ Records
 - Run 09: whole sign-off of the base revision
 - Run 10: whole sign-off of the two engineering-change revisions
 - Run 11: scan chains that end on reset registers
+- Run 12: engineering changes on the base of run 11
+- Run 13: make signoff from a clean checkout, and the release runs
