@@ -43,11 +43,12 @@ Release runs
 ------------
 
 ``make release`` in the same clone ran the three revisions under the release bars, which compare every figure
-with the record that the second invocation wrote. The base gave SIGNOFF PASS::
+with the record that the second invocation wrote. The base and ECO 1 gave SIGNOFF PASS::
 
    SIGNOFF PASS velella_rp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release runs of ECO 1 and ECO 2 had not finished when this record was written.
+The release run of ECO 2 had not finished when this record was written.
 
 .. list-table::
    :header-rows: 1
