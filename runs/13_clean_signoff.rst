@@ -43,12 +43,11 @@ Release runs
 ------------
 
 ``make release`` in the same clone ran the three revisions under the release bars, which compare every figure
-with the record that the second invocation wrote. The base and ECO 1 gave SIGNOFF PASS::
+with the record that the second invocation wrote. All three gave SIGNOFF PASS::
 
    SIGNOFF PASS velella_rp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS velella_rp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The release run of ECO 2 had not finished when this record was written.
+   SIGNOFF PASS velella_rp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -187,7 +187,7 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - not measured
    * - 13 make signoff in a clean clone, all three revisions
      - 8,380
-     - sign-off of base, ECO 1 and ECO 2, SIGNOFF PASS
+     - sign-off and release runs of base, ECO 1 and ECO 2, SIGNOFF PASS
      - +37.2, +39.8, +46.3
      - 0
      - +7.7
