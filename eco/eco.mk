@@ -139,9 +139,10 @@ eco: $(ECO_REVISIONS)
 
 .PHONY: eco
 
-# New flops of a change join the clock leaf and scan chain of the nearest flop on their clock. No revision adds
-# a flop, so a test patch adds one beside the last register of every chain and one on a gated leaf, and the
-# change stage lays it out on a copy of the routed base.
+# New flops of a change join the clock leaf of the nearest flop on their clock and the shortest scan chain of
+# that clock nearby, with hold buffers where they need them. No revision adds a flop, so a test patch adds one
+# beside the last register of every chain and one on a gated leaf, and the change stage lays it out on a copy
+# of the routed base.
 SCAN_CASE_DIR := $(CHECKS_DIR)/eco_scan_case
 SCAN_CASE_START := $(PD_DIR)/final
 SCAN_CASE_CHAINS := $(PD_DIR)/scan_chains.tsv
@@ -172,8 +173,9 @@ awk -F'\t' 'NR > 1 && $$2 + 0 >= position[$$1] {position[$$1] = $$2 + 0; name[$$
   END {for (chain in name) print chain, name[chain]}' $(1) | sort -n > $(2)
 endef
 
-# Each added flop must be listed once and clocked from a leaf net of the base, and every chain must still end
-# on the register that ended it in the base. argument: chain list
+# Each added flop must be listed once and clocked from a leaf net of the base, the clk chains must stay within a
+# flop of each other, and every chain must still end on the register that ended it in the base. argument: chain
+# list
 define scan_case_chains
 @awk '$$1 == "register" {print $$2}' $(SCAN_CASE_DIR)/patch.txt > $(SCAN_CASE_DIR)/added.txt
 @test -s $(SCAN_CASE_DIR)/added.txt || { echo "the test patch adds no flop"; exit 1; }
@@ -187,14 +189,26 @@ for flop in $$(cat $(SCAN_CASE_DIR)/added.txt); do \
     echo "$$flop is clocked from '$$leaf', which is no leaf of the base"; status=1; fi; \
 done; \
 exit $$status
+@awk -F'\t' 'NR > 1 && $$3 == "clk" {length_of[$$1]++} END {low = -1; \
+  for (chain in length_of) {if (low < 0 || length_of[chain] < low) low = length_of[chain]; if (length_of[chain] > high) high = length_of[chain]} \
+  if (high - low > 1) {print "clk chains of " low " to " high " flops in $(1)"; exit 1}}' $(1)
 @$(call chain_ends,$(SCAN_CASE_CHAINS),$(SCAN_CASE_DIR)/ends_base.txt)
 @$(call chain_ends,$(1),$(SCAN_CASE_DIR)/ends_eco.txt)
 @diff $(SCAN_CASE_DIR)/ends_base.txt $(SCAN_CASE_DIR)/ends_eco.txt || { echo "a chain end changed in $(1)"; exit 1; }
 @echo "eco-scan-case: $$(wc -l < $(SCAN_CASE_DIR)/added.txt) added flops listed and on leaves of the base, $$(wc -l < $(SCAN_CASE_DIR)/ends_eco.txt) chain ends unchanged"
 endef
 
-# The stage's own chain list must carry the new flops through the shift, and scan_out must be known after reset.
+# the stage's final hold slack, from its log; argument: log
+define scan_case_hold
+@awk '/^eco: final worst setup slack/ {slack = $$0; sub(/.*worst hold slack /, "", slack); sub(/ ps.*/, "", slack)} \
+  END {if (slack == "") {print "no hold slack in $(1)"; exit 1} \
+  if (slack + 0 < 0) {print "hold misses by " (-slack) " ps in $(1)"; exit 1} print "eco-scan-case: hold slack " slack " ps"}' $(1)
+endef
+
+# The stage must meet hold at the new flops, its own chain list must carry them through the shift, and scan_out
+# must be known after reset.
 eco-scan-case: $(SCAN_CASE_DIR)/pd/final.def $(SIM_CELLS)
+	$(call scan_case_hold,$(SCAN_CASE_DIR)/pd/eco.log)
 	$(call layout_netlist,$(SCAN_CASE_DIR)/pd/final.def,$(SCAN_CASE_NETLIST))
 	$(call scan_shift,$(SCAN_CASE_DIR)/scan,$(SCAN_CASE_NETLIST),$(SCAN_CASE_DIR)/pd/scan_chains.tsv)
 	$(call scan_case_chains,$(SCAN_CASE_DIR)/pd/scan_chains.tsv)
@@ -223,7 +237,16 @@ eco-scan-case-fails: $(SCAN_CASE_DIR)/pd/final.def $(SIM_CELLS)
 	    SCAN_CASE_NETLIST=$(SCAN_CASE_DIR)/netlists/own_clock.v > $(SCAN_CASE_DIR)/own_clock.txt 2>&1; then \
 	  cat $(SCAN_CASE_DIR)/own_clock.txt; echo "the chain check passed a flop on a clock net of its own"; exit 1; fi
 	grep 'no leaf of the base' $(SCAN_CASE_DIR)/own_clock.txt
-	@echo "eco-scan-case-fails: the stale chain list, the changed chain ends and the new clock net were found"
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$1 == 0 && moved < 2 && $$2 + 0 > 10 {$$1 = 1; moved++} {print}' \
+	  $(SCAN_CASE_DIR)/pd/scan_chains.tsv > $(SCAN_CASE_DIR)/unbalanced.tsv
+	@if $(CHECK_MAKE) eco-scan-case-chains SCAN_CASE_LIST=$(SCAN_CASE_DIR)/unbalanced.tsv > $(SCAN_CASE_DIR)/unbalanced.txt 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/unbalanced.txt; echo "the chain check passed chains two flops apart"; exit 1; fi
+	grep 'clk chains of' $(SCAN_CASE_DIR)/unbalanced.txt
+	sed -E 's/^(eco: final worst setup slack .*worst hold slack ).*$$/\1-18.7 ps/' $(SCAN_CASE_DIR)/pd/eco.log > $(SCAN_CASE_DIR)/hold_miss.log
+	@if $(CHECK_MAKE) eco-scan-case-hold SCAN_CASE_LOG=$(SCAN_CASE_DIR)/hold_miss.log > $(SCAN_CASE_DIR)/hold_miss.txt 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/hold_miss.txt; echo "the hold check passed a log with a hold miss"; exit 1; fi
+	grep 'hold misses by' $(SCAN_CASE_DIR)/hold_miss.txt
+	@echo "eco-scan-case-fails: the stale chain list, the changed chain ends, the new clock net, the unbalanced chains and the hold miss were found"
 
 eco-scan-case-stale:
 	$(call scan_shift,$(SCAN_CASE_DIR)/stale,$(SCAN_CASE_NETLIST),$(SCAN_CASE_CHAINS))
@@ -231,4 +254,7 @@ eco-scan-case-stale:
 eco-scan-case-chains:
 	$(call scan_case_chains,$(SCAN_CASE_LIST))
 
-.PHONY: eco-scan-case eco-scan-case-fails eco-scan-case-stale eco-scan-case-chains
+eco-scan-case-hold:
+	$(call scan_case_hold,$(SCAN_CASE_LOG))
+
+.PHONY: eco-scan-case eco-scan-case-fails eco-scan-case-stale eco-scan-case-chains eco-scan-case-hold

@@ -318,28 +318,12 @@ foreach inst $added {
 # Each added cell takes the nearest run of fill in the rows around its start that is as wide as the cell, and
 # only the fill that it covers goes. The layout is full of cells and fill, so legalizing alone would have
 # nowhere to put it.
-set rows [dict create]
-foreach row [$block getRows] {
-  dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set fill_by_row [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    dict lappend fill_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-dict for {row fill} $fill_by_row {
-  dict set fill_by_row $row [lsort -integer -index 0 $fill]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set removed_fill 0
-foreach inst $added {
+proc take_fill {inst} {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set best ""
-  dict for {row fill} $fill_by_row {
-    if {abs($row - $y) > 8 * $row_height} {
+  dict for {row fill} $::fill_by_row {
+    if {abs($row - $y) > 8 * $::row_height} {
       continue
     }
     set first 0
@@ -363,37 +347,68 @@ foreach inst $added {
     error "no room near [$inst getName]"
   }
   lassign $best - row first last
-  set fill [dict get $fill_by_row $row]
-  $inst setOrient [dict get $rows $row]
+  set fill [dict get $::fill_by_row $row]
+  $inst setOrient [dict get $::rows $row]
   $inst setLocation [lindex $fill $first 0] $row
   for {set index $first} {$index <= $last} {incr index} {
     odb::dbInst_destroy [lindex $fill $index 2]
-    incr removed_fill
+    incr ::removed_fill
   }
-  dict set fill_by_row $row [lreplace $fill $first $last]
+  dict set ::fill_by_row $row [lreplace $fill $first $last]
+}
+
+proc index_fill {} {
+  set ::fill_by_row [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend ::fill_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  dict for {row fill} $::fill_by_row {
+    dict set ::fill_by_row $row [lsort -integer -index 0 $fill]
+  }
+}
+
+set rows [dict create]
+foreach row [$block getRows] {
+  dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
+}
+index_fill
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set removed_fill 0
+foreach inst $added {
+  take_fill $inst
 }
 
 # Every other cell is locked while the added cells are legalized, so that none of them moves.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_alone {insts} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
-# New flops join the clock leaf and the scan chain of the nearest flop on their clock, behind it. Where that
-# flop ends its chain the new flop goes ahead of it instead, because the chain must keep ending on a register
-# that reset clears, so that scan_out is known after reset.
+legalize_alone $added
+
+# New flops join the clock leaf of the nearest flop on their clock. In the scan chains each goes behind a
+# register of the shortest chain of its clock within 40 um, so that the chains stay within a flop of each
+# other. Where that register ends its chain the new flop goes ahead of it instead, because the chain must keep
+# ending on a register that reset clears, so that scan_out is known after reset.
 set file [open $::env(ECO_CHAINS)]
 set chains [split [string trim [read $file]] \n]
 close $file
 set roots [dict create]
+set scan_followers {}
+set chain_radius [expr {40 * $dbu}]
 foreach flop $flops {
   lassign [centre $flop] x y
   set by_distance {}
@@ -421,7 +436,38 @@ foreach flop $flops {
     [$flop findITerm $pin] connect [net_of $nearest $pin]
   }
 
+  set chain_of [dict create]
+  set chain_clock [dict create]
+  set chain_length [dict create]
+  foreach row [lrange $chains 1 end] {
+    lassign [split $row \t] chain - clock name
+    dict set chain_of $name $chain
+    dict set chain_clock $chain $clock
+    dict incr chain_length $chain
+  }
   set name [string map {\\ {}} [$nearest getName]]
+  if {![dict exists $chain_of $name]} {
+    error "$name is in no scan chain of $::env(ECO_CHAINS)"
+  }
+  set clock [dict get $chain_clock [dict get $chain_of $name]]
+  set neighbour $nearest
+  set shortest [dict get $chain_length [dict get $chain_of $name]]
+  foreach entry [lsort -integer -index 0 $by_distance] {
+    if {[lindex $entry 0] > $chain_radius} {
+      break
+    }
+    set other [string map {\\ {}} [[lindex $entry 1] getName]]
+    if {![dict exists $chain_of $other]} {
+      continue
+    }
+    set chain [dict get $chain_of $other]
+    if {[dict get $chain_clock $chain] eq $clock && [dict get $chain_length $chain] < $shortest} {
+      set neighbour [lindex $entry 1]
+      set shortest [dict get $chain_length $chain]
+    }
+  }
+
+  set name [string map {\\ {}} [$neighbour getName]]
   set index [lsearch -exact [lmap row $chains {lindex [split $row \t] 3}] $name]
   if {$index < 0} {
     error "$name is in no scan chain of $::env(ECO_CHAINS)"
@@ -434,7 +480,7 @@ foreach flop $flops {
     incr position
     set place "between $name and $next_name"
   } else {
-    set follower $nearest
+    set follower $neighbour
     set place "ahead of $name, which ends the chain"
   }
 
@@ -444,6 +490,7 @@ foreach flop $flops {
     [$flop findITerm QN] connect $output
   }
   set scan_in [$follower findITerm SI]
+  lappend scan_followers $scan_in
   set link [$scan_in getNet]
   [$flop findITerm SI] connect $link
   $scan_in disconnect
@@ -572,16 +619,7 @@ foreach lib [$db getLibs] {
     }
   }
 }
-set fill_by_row [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    dict lappend fill_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-dict for {row fill} $fill_by_row {
-  dict set fill_by_row $row [lsort -integer -index 0 $fill]
-}
+index_fill
 
 global_route -start_incremental
 set upsized [dict create]
@@ -718,6 +756,74 @@ if {[llength $late] > 0} {
   append summary ", the worst at [format %.1f $worst] ps"
 }
 puts $summary
+
+# Hold is mended at the data and scan inputs of new flops, at the scan inputs behind them, and on paths through
+# the change, by a buffer at the endpoint. A new flop fed straight from a neighbouring register has almost no
+# delay in front of it. The margin lies below the start's own hold slack, so a change that adds no flop and no
+# short path gets no buffer.
+proc short_endpoints {through to margin} {
+  set ends {}
+  foreach {option pins} [list -through $through -to $to] {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    foreach end [find_timing_paths -path_delay min -scenes {fast shift_fast} $option $pins -group_path_count 10000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+      dict set ends [get_full_name [get_property $end endpoint]] [get_property $end endpoint]
+    }
+  }
+  return [dict values $ends]
+}
+
+set hold_margin 5.0
+set hold_pins {}
+foreach flop $flops {
+  foreach pin {D SI} {
+    lappend hold_pins [sta::db_to_sta_pin [$flop findITerm $pin]]
+  }
+}
+foreach iterm $scan_followers {
+  lappend hold_pins [sta::db_to_sta_pin $iterm]
+}
+set hold_buffers {}
+for {set round 0} {$round < 6} {incr round} {
+  set short [short_endpoints $change_pins $hold_pins $hold_margin]
+  if {[llength $short] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set inserted {}
+  foreach pin $short {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [centre [$iterm getInst]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}hold_ -net_name ${prefix}hold_net_
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    take_fill $buffer
+    lappend inserted $buffer
+    lappend added $buffer
+    dict set added_masters [$buffer getName] [[$buffer getMaster] getName]
+    dict set added_names [$buffer getName] 1
+  }
+  legalize_alone $inserted
+  lappend hold_buffers {*}$inserted
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set short [short_endpoints $change_pins $hold_pins $hold_margin]
+set summary "eco: [llength $hold_buffers] hold buffers, [llength $short] endpoints of the change under\
+[format %.1f $hold_margin] ps of hold"
+if {[llength $short] > 0} {
+  set worst [lindex [lsort -real [lmap pin $short {get_property \
+    [find_timing_paths -path_delay min -scenes {fast shift_fast} -to $pin -group_path_count 1] slack}]] 0]
+  append summary ", the worst at [format %.1f $worst] ps"
+}
+puts $summary
 report_stage eco_global_route
 
 # fill, then detailed route, as in the base flow
@@ -751,6 +857,7 @@ write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
 report_stage final
+puts [format "eco: final worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # footprint against the start
 set moved 0
@@ -786,8 +893,8 @@ if {$resized_count > 0} {
   set reason " ([join [lmap {class count} $resized {string cat $count " " $class}] {, }]) on paths through the\
 change under the target"
 }
-puts "eco: [llength $added] cells added ([expr {[llength $added] - [llength $flops]}] gates of the change,\
-[llength $flops] flops in existing clock leaves and scan chains), $moved moved, $removed removed,\
-$resized_count resized$reason, $upsized_start upsized"
+puts "eco: [llength $added] cells added ([expr {[llength $added] - [llength $flops] - [llength $hold_buffers]}]\
+gates of the change, [llength $flops] flops in existing clock leaves and scan chains, [llength $hold_buffers] hold\
+buffers), $moved moved, $removed removed, $resized_count resized$reason, $upsized_start upsized"
 puts "eco: $added_swaps added cells took a faster threshold voltage, $removed_fill fill cells made room, $dead old\
 cells left without loads"
