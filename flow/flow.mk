@@ -133,8 +133,8 @@ HANDOFF_LAYOUT_eco1 := $(BUILD)/eco1/pd
 HANDOFF_LAYOUT_eco2 := $(BUILD)/eco2/pd
 HANDOFF_SDC_func := $(PD_SDC)
 HANDOFF_SDC_shift := $(PD_SHIFT_SDC)
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_slow.lib $(TOP)_fast.lib \
-                 $(TOP)_func.sdc $(TOP)_shift.sdc
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc \
+                 $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib
 
 # arguments: revision, step, log name, further variables
 define handoff_step
@@ -143,7 +143,7 @@ HANDOFF_STEP=$(2) PD_BUILD=$(HANDOFF_LAYOUT_$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/$(1
   $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)/work/$(3).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$(1)/work/$(3).log; exit 1; }
 endef
 
-# Each timing view is written in a session of its own corner, from the functional SDC without its driving cells.
+# Each timing view is written in a session of its own corner, from its mode's SDC without the driving cells.
 define handoff_revision
 $(HANDOFF_DIR)/$(1)/$(TOP).v $(HANDOFF_DIR)/$(1)/$(TOP).lef &: $(HANDOFF_LAYOUT_$(1))/final.odb flow/handoff.tcl
 	$$(call handoff_step,$(1),views,views)
@@ -155,12 +155,16 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR
     $(HANDOFF_DIR)/$(1)/$(TOP)_fast.spef $(PD_SDC) $(PD_SHIFT_SDC) flow/handoff.tcl flow/timing.tcl
 	$$(call handoff_step,$(1),sdc,sdc_$$*,HANDOFF_MODE=$$* HANDOFF_SOURCE_SDC=$$(HANDOFF_SDC_$$*) HANDOFF_SDC=$$@)
 
-$(HANDOFF_DIR)/$(1)/work/model.sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_func.sdc
+$(HANDOFF_DIR)/$(1)/work/model_%.sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef \
-    $(HANDOFF_DIR)/$(1)/work/model.sdc flow/handoff.tcl
-	$$(call handoff_step,$(1),$$*,$$*,HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/model.sdc)
+$(HANDOFF_DIR)/$(1)/$(TOP)_func_%.lib: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef \
+    $(HANDOFF_DIR)/$(1)/work/model_func.sdc flow/handoff.tcl
+	$$(call handoff_step,$(1),$$*,func_$$*,HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc)
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_shift_%.lib: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef \
+    $(HANDOFF_DIR)/$(1)/work/model_shift.sdc flow/handoff.tcl
+	$$(call handoff_step,$(1),$$*,shift_$$*,HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/model_shift.sdc)
 
 $(HANDOFF_DIR)/$(1)/$(TOP).gds: $(HANDOFF_LAYOUT_$(1))/final.gds
 	@mkdir -p $$(@D)
@@ -205,18 +209,84 @@ handoff-fails:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_GOOD))/$$view $(HANDOFF_BAD)/$$view; done
-	rm $(HANDOFF_BAD)/$(TOP)_shift.sdc $(HANDOFF_BAD)/$(TOP)_fast.lib $(HANDOFF_BAD)/$(TOP)_func.sdc $(HANDOFF_BAD)/$(TOP).v
-	touch $(HANDOFF_BAD)/$(TOP)_fast.lib
+	rm $(HANDOFF_BAD)/$(TOP)_shift.sdc $(HANDOFF_BAD)/$(TOP)_func_fast.lib $(HANDOFF_BAD)/$(TOP)_func.sdc $(HANDOFF_BAD)/$(TOP).v
+	touch $(HANDOFF_BAD)/$(TOP)_func_fast.lib
 	{ cat $(HANDOFF_GOOD)/$(TOP)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_BAD)/$(TOP)_func.sdc
 	{ cat $(HANDOFF_GOOD)/$(TOP).v; echo '  TAPCELL_ASAP7_75t_R TAP_0 ();'; } > $(HANDOFF_BAD)/$(TOP).v
 	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECKED=$(HANDOFF_BAD) > $(HANDOFF_BAD)/check.txt 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.txt; echo "the check passed a folder with faulty views"; exit 1; fi
 	cat $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL .*/$(TOP)_shift.sdc is missing or empty' $(HANDOFF_BAD)/check.txt
-	grep -q '^FAIL .*/$(TOP)_fast.lib is missing or empty' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL .*/$(TOP)_func_fast.lib is missing or empty' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL .*/$(TOP)_func.sdc needs a file or helper of the machine' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL .*/$(TOP).v holds physical-only cells' $(HANDOFF_BAD)/check.txt
 	@echo "handoff-fails: the missing, empty and faulty views were found"
+
+# Each revision's views are read back in OpenSTA, one corner a session, as the next level reads them. Every
+# endpoint of each mode's SDC must be timed, the SDC must read without a warning, setup and hold must have no
+# negative slack, and each fast Liberty view must lie below the slow one.
+READBACK_MODES := func shift
+READBACK_CORNERS := slow fast
+READBACK_SESSIONS := $(foreach mode,$(READBACK_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
+
+# arguments: revision, mode, corner, SDC, work folder
+define readback_session
+@mkdir -p $(5)
+@PD_BUILD=$(HANDOFF_DIR)/$(1) READBACK_DIR=$(HANDOFF_DIR)/$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_SDC=$(4) \
+  READBACK_REVISION=$(1) READBACK_WORK=$(5) TMPDIR=/tmp sta -no_splash -exit scripts/handoff_readback.tcl \
+  > $(5)/$(2)_$(3).log 2>&1; status=$$?; \
+  grep '^readback: $(1) ' $(5)/$(2)_$(3).log | head -n 12; \
+  warnings=$$(awk '/^readback: sdc begin/ {on = 1; next} /^readback: sdc end/ {on = 0} on && /^(Warning|Error)/' $(5)/$(2)_$(3).log | wc -l); \
+  if [ $$warnings -gt 0 ]; then echo "readback: $(1) $(2) $(3): $$warnings warnings while reading $(4)"; exit 1; fi; \
+  test $$status -eq 0 && grep -q '^readback: $(1) $(2) $(3) PASS' $(5)/$(2)_$(3).log
+endef
+
+define readback_revision
+$(HANDOFF_DIR)/$(1)/readback/%.passed: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS)) scripts/handoff_readback.tcl
+	@rm -f $$@
+	$$(call readback_session,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$(HANDOFF_DIR)/$(1)/$(TOP)_$$(word 1,$$(subst _, ,$$*)).sdc,$(HANDOFF_DIR)/$(1)/readback)
+	@touch $$@
+
+$(HANDOFF_DIR)/$(1)/readback/liberty.passed: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS)) scripts/liberty_corners.py
+	@rm -f $$@
+	@for mode in $(READBACK_MODES); do \
+	  python3 scripts/liberty_corners.py --slow $(HANDOFF_DIR)/$(1)/$(TOP)_$$$${mode}_slow.lib \
+	    --fast $(HANDOFF_DIR)/$(1)/$(TOP)_$$$${mode}_fast.lib --label "$(1) $$$$mode" || exit 1; \
+	done
+	@touch $$@
+
+handoff-readback-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/readback/,$(addsuffix .passed,$(READBACK_SESSIONS) liberty))
+
+.PHONY: handoff-readback-$(1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call readback_revision,$(revision))))
+
+handoff-readback: $(addprefix handoff-readback-,$(HANDOFF_REVISIONS))
+
+# The read-back must fail on the delivered revision's shift SDC with scan_en held at 1 again, which leaves the
+# registers behind clock gates untimed, and on a fast view that is a copy of the slow one.
+READBACK_BAD := $(HANDOFF_DIR)/bad_readback
+
+handoff-readback-fails: $(addprefix $(HANDOFF_GOOD)/,$(HANDOFF_VIEWS))
+	rm -rf $(READBACK_BAD)
+	mkdir -p $(READBACK_BAD)
+	{ cat $(HANDOFF_GOOD)/$(TOP)_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(READBACK_BAD)/$(TOP)_shift.sdc
+	@if $(MAKE) --no-print-directory handoff-readback-session READBACK_SESSION_SDC=$(READBACK_BAD)/$(TOP)_shift.sdc \
+	    > $(READBACK_BAD)/shift.txt 2>&1; then \
+	  cat $(READBACK_BAD)/shift.txt; echo "the read-back passed a shift SDC that holds scan_en"; exit 1; fi
+	grep -m 1 'is unconstrained' $(READBACK_BAD)/shift.txt
+	grep 'endpoints without a clock' $(READBACK_BAD)/shift.txt
+	@if python3 scripts/liberty_corners.py --slow $(HANDOFF_GOOD)/$(TOP)_func_slow.lib --fast $(HANDOFF_GOOD)/$(TOP)_func_slow.lib \
+	    --label "copied view" > $(READBACK_BAD)/liberty.txt 2>&1; then \
+	  cat $(READBACK_BAD)/liberty.txt; echo "the read-back passed a fast view that is the slow one"; exit 1; fi
+	tail -n 1 $(READBACK_BAD)/liberty.txt
+	@echo "handoff-readback-fails: the held scan_en and the copied view were found"
+
+handoff-readback-session:
+	$(call readback_session,$(notdir $(HANDOFF_GOOD)),shift,fast,$(READBACK_SESSION_SDC),$(READBACK_BAD))
+
+.PHONY: handoff-readback handoff-readback-fails handoff-readback-session
 
 # pin tables of the integration notes, from the delivered revision's layout, whose pins every revision must share
 PIN_TABLE_COMPARE ?= $(HANDOFF_LAYOUT_base)/final.def $(HANDOFF_LAYOUT_eco1)/final.def

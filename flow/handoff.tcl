@@ -72,6 +72,12 @@ if {$step eq "sdc"} {
       lappend text "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
       continue
     }
+    if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]\s*$} $line]} {
+      lappend text "# scan_en is left free in this copy. OpenSTA passes no clock edge through an integrated clock gate"
+      lappend text "# whose test enable is held at 1, so with the case analysis every register behind a gate goes"
+      lappend text "# untimed. Left free, scan_en also times the functional inputs at the shift clock."
+      continue
+    }
     if {[regexp {^\s*[^#\s]} $line] && [regexp {\m(source|at_mean_arrival|mean_clock_arrival)\M} $line]} {
       error "handoff: $source_sdc needs a file or helper of the machine: $line"
     }
@@ -98,8 +104,9 @@ foreach lib $libs {
 open_stage final
 
 # The driving cell of the clock port would be counted into every arc of the view, so the view is written
-# from a copy of the constraints without the set_driving_cell lines.
+# from a copy of the mode's constraints without the set_driving_cell lines.
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $handoff_dir/velella_rp_$step.spef
-write_timing_model -library_name velella_rp_$step -cell_name velella_rp $handoff_dir/velella_rp_$step.lib
+set view velella_rp_$::env(HANDOFF_MODE)_$step
+write_timing_model -library_name $view -cell_name velella_rp $handoff_dir/$view.lib
