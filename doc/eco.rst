@@ -197,11 +197,22 @@ New flops
 ---------
 
 A new flop is clocked from the leaf of the nearest flop whose clock comes from
-the same port or clock gate, and it takes that flop's scan enable. It joins
-that flop's scan chain right behind it. Where the nearest flop ends its chain,
-the new flop goes ahead of it instead, so that every chain still ends on a
-register that reset clears and ``scan_out`` is known after reset. The chain
-list is rewritten with the layout, and the scan shift simulation reads it.
+the same port or clock gate, and it takes that flop's scan enable. In the scan
+chains it goes behind the register of the shortest chain of its clock within
+40 um, and where that register ends its chain, the new flop goes ahead of it
+instead. Every chain therefore still ends on a register that reset clears, so
+``scan_out`` is known after reset, and the ``clk`` chains stay within a flop of
+each other. The chain list is rewritten with the layout, and the scan shift
+simulation reads it.
+
+Hold is then mended where the change can make it short: at the data and scan
+inputs of new flops, at the scan input behind each of them, and at the
+endpoints of hold paths through the changed nets. An endpoint under 5 ps of
+hold slack at the fast corner, in either mode, by the global route's estimate,
+gets a ``BUFx2`` (RVT) at its input, placed in fill like the added cells, and
+the check is repeated for up to six rounds. The 5 ps lie below the start's own
+worst hold slack (+8.0 ps), so a change that adds no flop and no short path
+gets no buffer. The hold buffers count as added cells.
 
 Neither revision adds a flop, so the rule was tried on the base of run 09 with
 a test patch of 17 flops, one fed from the last register of each chain and one
@@ -213,15 +224,48 @@ its output was left open, and the same simulation failed on those chains.
 
 ``make eco-scan-case`` repeats the test on the current base. It writes the
 patch from the base's routed database and chain list and lays it out under
-``build/checks/eco_scan_case``. There the stage added the 17 flops and moved no
-cell, three went ahead of the last register of their chain, every chain passed
-the scan shift with its end unchanged (887 to 891 flops on ``clk``, 15 on
-``tb_clk``), and the four-state run found no unknown control output in 774
-``clk`` edges. ``make eco-scan-case-fails`` shows that the shift fails with the
-base's chain list, which lacks all 17 flops. Note that the stage does not
-repair hold. One test flop, fed straight from a register on an earlier leaf,
-misses hold by 15.9 ps at the fast corner, and the worst hold slack of the case
-is -18.7 ps against +8.0 ps on the base.
+``build/checks/eco_scan_case``. It fails when the stage's final hold slack is
+negative, when a new flop is not listed once on a leaf of the base, when the
+``clk`` chains differ by more than one flop, when a chain end changed, when the
+scan shift fails or when a control output is unknown after reset. The results
+of run 14 are below, against run 13, whose stage repaired no hold and chose the
+chain of the nearest flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Test change of 17 flops
+     - Run 13
+     - Run 14
+   * - Hold buffers added
+     - 0
+     - 3
+   * - Worst hold slack, the stage's extracted timing
+     - -18.7 ps
+     - +8.0 ps
+   * - Flops on ``clk`` chains
+     - 887 to 891
+     - 888 to 889
+   * - Chains whose last register changed
+     - 0
+     - 0
+   * - Cells of the base moved
+     - 0
+     - 0
+
+In run 14 four flops went ahead of the last register of their chain, every
+chain passed the scan shift, and the four-state run found no unknown control
+output in 774 ``clk`` edges. ``make eco-scan-case-fails`` shows that the checks
+fail on the base's chain list, which lacks all 17 flops, on a list with the
+last two registers of every chain swapped, on a netlist that clocks one new
+flop from a net of its own, on a list with two registers moved from chain 0 to
+chain 1 (886 to 890 flops) and on a log whose final hold slack is -18.7 ps.
+
+The new stage gave both revisions byte for byte the same DEF as before
+(SHA-256 ``a6af3465`` for ECO 1 and ``03ea110f`` for ECO 2), since neither adds
+a flop and no endpoint of either change is under 5 ps of hold, so the sign-off
+runs of run 13 stand for them.
 
 Timing repair
 -------------

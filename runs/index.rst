@@ -194,6 +194,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 3 edges (base)
      - 0
      - 22,203 (base)
+   * - 14 ECO stage with hold repair, hand-off read-back
+     - 8,380
+     - ECO 1 and ECO 2 laid out again, DEFs unchanged; hand-off views read in OpenSTA
+     - +36.0 (read-back, all three)
+     - 0
+     - +8.0 (read-back, all three)
+     - not run
+     - 0
+     - not measured
 
 Records
 -------
@@ -211,3 +220,4 @@ Records
 - Run 11: scan chains that end on reset registers
 - Run 12: engineering changes on the base of run 11
 - Run 13: make signoff from a clean checkout, and the release runs
+- Run 14: hand-off views read back, and hold in the ECO stage
