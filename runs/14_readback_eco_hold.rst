@@ -15,7 +15,8 @@ no clock edge through the kit's gate while that input is constant 1, so none of 
 Sign-off times them (its shift hold on ECO 2 is +7.7 ps, the same path as in ``func``), so the block was not
 at fault, but a chip that reads the hand-off SDC in OpenSTA would leave them untimed. The hand-off copy of the
 shift SDC now leaves ``scan_en`` free, with a comment that says why. That also times the functional paths at
-the shift clock, whose hold checks equal those of ``func``. The block's own constraints keep the case analysis.
+the shift clock with the reset bypass of ``scan_mode``, which is capture in test mode, so this read-back is the
+first timing of capture. The block's own constraints keep the case analysis.
 
 The fast Liberty views were written in sessions of their own corner and without the clock port's driving cell
 already, and the read-back now checks the first: the smallest delay of each clock-to-output table of a fast
