@@ -264,8 +264,9 @@ chain 1 (886 to 890 flops) and on a log whose final hold slack is -18.7 ps.
 
 The new stage gave both revisions byte for byte the same DEF as before
 (SHA-256 ``a6af3465`` for ECO 1 and ``03ea110f`` for ECO 2), since neither adds
-a flop and no endpoint of either change is under 5 ps of hold, so the sign-off
-runs of run 13 stand for them.
+a flop and no endpoint of either change is under 5 ps of hold. Run 15 built them
+again from a clean checkout with this stage and signed both off under the
+release bars, with every figure equal to run 13's.
 
 Timing repair
 -------------
@@ -361,8 +362,9 @@ Footprint
 ---------
 
 The figures below come from the clean run of both revisions on the base of
-run 11, ECO 2 on that run's ECO 1 (runs 12 and 13). The layout counts are the
-log's, against the database that each revision starts from.
+run 11, ECO 2 on that run's ECO 1 (runs 12 and 13). Run 15 gave the same
+layouts and figures. The layout counts are the log's, against the database that
+each revision starts from.
 
 .. list-table::
    :header-rows: 1

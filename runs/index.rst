@@ -203,6 +203,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - not run
      - 0
      - not measured
+   * - 15 make signoff under the release bars in a clean clone
+     - 8,380
+     - sign-off of base, ECO 1 and ECO 2 with the release bars, SIGNOFF PASS
+     - +37.2, +39.8, +46.3
+     - 0
+     - +7.7
+     - 3 edges (base)
+     - 0
+     - 22,203 (base)
 
 Records
 -------
@@ -221,3 +230,4 @@ Records
 - Run 12: engineering changes on the base of run 11
 - Run 13: make signoff from a clean checkout, and the release runs
 - Run 14: hand-off views read back, and hold in the ECO stage
+- Run 15: make signoff under the release bars from a clean checkout
