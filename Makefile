@@ -95,13 +95,14 @@ endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
-# Every level from a clean checkout to GDS, the engineering-change revisions included, their hand-off views read
-# back in OpenSTA, then the whole sign-off of each revision, one at a time, with its figures written to the runs
-# table, and the project's own checks on each layout. Each part runs even when an earlier one fails.
+# Every level from a clean checkout to GDS, the engineering-change revisions included, the test change of new
+# flops on the base, the hand-off views read back in OpenSTA, then the whole sign-off of each revision, one at a
+# time, with its figures written to the runs table, and the project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco-scan-case || failed="$$failed eco-scan-case"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory -j4 handoff-readback || failed="$$failed handoff-readback"; \
 	for revision in $(REVISIONS); do \

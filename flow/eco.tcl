@@ -854,10 +854,11 @@ write_verilog -remove_cells $physical $build_dir/final.v
 # Extraction drops the router's patches from the database in memory, so it follows the save.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+read_final_parasitics $build_dir/final.spef
 report_stage final
-puts [format "eco: final worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
+# both modes, since a new flop or a hold buffer can shorten a path of either
+puts [format "eco: final worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack_all_modes max] \
+  [worst_slack_all_modes min]]
 
 # footprint against the start
 set moved 0

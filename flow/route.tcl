@@ -65,6 +65,5 @@ save_stage final
 # Extraction drops the router's patches from the database in memory, so it follows the save.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+read_final_parasitics $build_dir/final.spef
 report_stage final
