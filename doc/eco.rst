@@ -222,41 +222,51 @@ scan shift simulation passed on all 16 chains with every chain end unchanged.
 Under the earlier rule a flop went behind the last register of its chain and
 its output was left open, and the same simulation failed on those chains.
 
-``make eco-scan-case`` repeats the test on the current base. It writes the
+``make eco-scan-case`` repeats the test on the current base, and ``make
+signoff`` runs it. It writes the
 patch from the base's routed database and chain list and lays it out under
 ``build/checks/eco_scan_case``. It fails when the stage's final hold slack is
 negative, when a new flop is not listed once on a leaf of the base, when the
 ``clk`` chains differ by more than one flop, when a chain end changed, when the
 scan shift fails or when a control output is unknown after reset. The results
-of run 14 are below, against run 13, whose stage repaired no hold and chose the
-chain of the nearest flop.
+of runs 14 and 16 are below, against run 13, whose stage repaired no hold and
+chose the chain of the nearest flop. Up to run 15 the stage's final figure read
+the extracted parasitics for the scenes of mode ``func`` alone, so the hold
+slack of runs 13 and 14 is that of mode ``func``. From run 16 it covers both
+modes, with ``scan_en`` left free in mode ``shift``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
    * - Test change of 17 flops
      - Run 13
      - Run 14
+     - Run 16
    * - Hold buffers added
      - 0
      - 3
+     - 3
    * - Worst hold slack, the stage's extracted timing
-     - -18.7 ps
-     - +8.0 ps
+     - -18.7 ps (``func``)
+     - +8.0 ps (``func``)
+     - +8.8 ps (both modes)
    * - Flops on ``clk`` chains
      - 887 to 891
      - 888 to 889
+     - 888 to 889
    * - Chains whose last register changed
+     - 0
      - 0
      - 0
    * - Cells of the base moved
      - 0
      - 0
+     - 0
 
-In run 14 four flops went ahead of the last register of their chain, every
-chain passed the scan shift, and the four-state run found no unknown control
-output in 774 ``clk`` edges. ``make eco-scan-case-fails`` shows that the checks
+In runs 14 and 16 every chain passed the scan shift, and the four-state run
+found no unknown control output in 774 ``clk`` edges. In run 14 four flops went
+ahead of the last register of their chain. ``make eco-scan-case-fails`` shows that the checks
 fail on the base's chain list, which lacks all 17 flops, on a list with the
 last two registers of every chain swapped, on a netlist that clocks one new
 flop from a net of its own, on a list with two registers moved from chain 0 to
@@ -266,7 +276,9 @@ The new stage gave both revisions byte for byte the same DEF as before
 (SHA-256 ``a6af3465`` for ECO 1 and ``03ea110f`` for ECO 2), since neither adds
 a flop and no endpoint of either change is under 5 ps of hold. Run 15 built them
 again from a clean checkout with this stage and signed both off under the
-release bars, with every figure equal to run 13's.
+release bars, with every figure equal to run 13's. Run 16 laid both out again
+on its new base, whose flow times mode ``shift`` with ``scan_en`` free, and
+neither got a hold buffer.
 
 Timing repair
 -------------
@@ -345,9 +357,9 @@ after extraction at the slow corner for setup and the fast one for hold.
 
 ECO 1 has no late path left after its threshold swaps, so sizing leaves it as
 it was. In the flow's own timing the worst setup path of ECO 2 is then that of
-ECO 1 in lane 1 (``u_lane1.u_rate_pipe.w_context[3]``). Sign-off's frozen and slack checks
-passed on the sized ECO 2, with setup at +46.3 ps and hold at +7.7 ps over every
-mode and corner, and no cell of the base moved.
+ECO 1 in lane 1 (``u_lane1.u_rate_pipe.w_context[3]``). Sign-off's frozen
+and slack checks passed on the sized ECO 2 of run 12, with setup at +46.3 ps
+and hold at +7.7 ps over every mode and corner, and no cell of the base moved.
 
 The log gives the footprint of each run in two lines, such as those of ECO 2
 in the trial below::
@@ -361,68 +373,95 @@ in the trial below::
 Footprint
 ---------
 
-The figures below come from the clean run of both revisions on the base of
-run 11, ECO 2 on that run's ECO 1 (runs 12 and 13). Run 15 gave the same
-layouts and figures. The layout counts are the log's, against the database that
-each revision starts from.
+The figures below come from the clean run 16, in which both revisions were laid
+out again on a new base, ECO 2 on that run's ECO 1, beside those of runs 12 and
+13 on the base of run 11 (run 15 gave the same as run 13). The layout counts are
+the log's, against the database that each revision starts from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 42 15 15
+   :widths: 24 32 11 11 11 11
 
    * - Class
      - Reason
-     - ECO 1
-     - ECO 2
+     - ECO 1, run 13
+     - ECO 1, run 16
+     - ECO 2, run 13
+     - ECO 2, run 16
    * - Cells added, gates
      - logic of the change, less dead gates reused (30 and 4)
      - 132
+     - 132
+     - 34
      - 34
    * - Cells added, flops
      - registers of the change
+     - 0
+     - 0
      - 0
      - 0
    * - Cells moved
      - none, because the start is locked
      - 0
      - 0
+     - 0
+     - 0
    * - Cells resized, threshold voltage
      - late paths of the change
      - 25
+     - 11
      - 394
+     - 477
    * - Cells resized, drive
      - late paths of the change whose cells were all SLVT
      - 0
+     - 0
      - 9
+     - 33
    * - Added cells at a faster threshold voltage
      - the same, counted as added
      - 39
+     - 44
+     - 13
      - 13
    * - Fill cells removed
      - room for the added and the larger cells
      - 159
+     - 154
      - 47
+     - 41
    * - Old gates left without loads
      - logic that the change replaced
      - 19
+     - 20
      - 26
+     - 27
+
+ECO 2 resized more cells in run 16. Its start, the ECO 1 of run 16, had a worst
+setup slack of 26.0 ps by the global route's estimate, and the stage holds the
+paths of the change to that slack plus 10 ps, so 691 of them counted as late
+before the swaps and 20 after them, the worst at 23.2 ps by the estimate. The
+rule of Timing repair above was not changed.
 
 Sign-off's frozen and slack checks hold both revisions to the base, so the
-counts of ECO 2 include those of ECO 1. The last column is the ECO 2 of run
-10, laid out on the base of run 09 with the global sweep, for comparison.
+counts of ECO 2 include those of ECO 1. The last two columns are the ECO 2 of
+run 13 and that of run 10, laid out on the base of run 09 with the global
+sweep, for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 14 14 14 15 15
 
-   * - Sign-off figure (run 13)
+   * - Sign-off figure (run 16)
      - Base
      - ECO 1
      - ECO 2
+     - ECO 2, run 13
      - ECO 2, run 10
    * - cells_added (at most 200)
      -
      - 132
+     - 166
      - 166
      - 167
    * - cells_moved (at most 400)
@@ -430,26 +469,30 @@ counts of ECO 2 include those of ECO 1. The last column is the ECO 2 of run
      - 0
      - 0
      - 0
+     - 0
    * - cells_resized
      -
-     - 25
+     - 11
+     - 496
      - 422
      - 519
    * - Setup slack, slow corner
-     - +37.2 ps
-     - +39.8 ps
+     - +40.5 ps
+     - +42.7 ps
+     - +50.1 ps
      - +46.3 ps
      - +16.2 ps
    * - Hold slack, fast corner
-     - +7.7 ps
-     - +7.7 ps
+     - +8.0 ps
+     - +8.0 ps
+     - +8.0 ps
      - +7.7 ps
      - +5.3 ps
 
 Pins, outline, clock tree and placement are unchanged, and the router left no
-violation. The worst hold path of every column of run 13 is a scan link in
-the miss queue of lane 0 at the fast corner, in both modes, which the changes
-do not touch.
+violation. The worst hold path of every column of runs 13 and 16 is a scan
+link in the miss queue of lane 0 at the fast corner, in both modes, which the
+changes do not touch.
 
 Setup of ECO 2
 --------------
@@ -497,9 +540,15 @@ Those figures are of the trial on the base of run 09. On the base of run 11
 the threshold swaps alone left ECO 2 at -2.9 ps in the flow's own extracted
 timing, at ``u_lane0.u_sch_queue.count[1]``, and sign-off's slack check read
 +16.8 ps. The nine larger drives of the sizing step then gave ECO 2 +46.3 ps at
-sign-off, and its worst setup path is now one that the change does not pass,
-from ``lane0_now`` into the refill sum of lane 0's rate pipeline. The added logic stays in front of the grant of lane 0, because the
-search found no later net of lane 0 that carries the whole precedence term.
+sign-off, and its worst setup path was then one that the change does not pass,
+from ``lane0_now`` into the refill sum of lane 0's rate pipeline. On the base
+of run 16, with 477 threshold swaps and 33 larger drives, ECO 2 signs off at
++50.1 ps, its worst path from ``u_lane0.u_rate_pipe.x2_cut_sum[6]`` to
+``u_lane0.u_rate_pipe.w_context[12]``, in the rate cut that ECO 1 changed. By
+the flow's own extraction the registers behind lane 0's grant keep +39.0 ps
+(the CNP queue's output word) and +41.7 ps (the scheduler queue's count). The
+added logic stays in front of the grant of lane 0, because the search found no
+later net of lane 0 that carries the whole precedence term.
 
 Before the change the pop's worst path started at ``sch0_req_valid`` and had
 +68.8 ps at sign-off. The threshold swaps of the earlier sweep did not cost the

@@ -212,6 +212,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 3 edges (base)
      - 0
      - 22,203 (base)
+   * - 16 ``scan_en`` free in the flow's mode ``shift``, make signoff in a clean clone
+     - 8,380
+     - sign-off of base, ECO 1 and ECO 2, SIGNOFF PASS, then the release runs
+     - +40.5, +42.7, +50.1
+     - 0
+     - +8.0
+     - 1 edge (base)
+     - 0
+     - 22,218 (base)
 
 Records
 -------
@@ -231,3 +240,4 @@ Records
 - Run 13: make signoff from a clean checkout, and the release runs
 - Run 14: hand-off views read back, and hold in the ECO stage
 - Run 15: make signoff under the release bars from a clean checkout
+- Run 16: scan_en free in the layout flow's shift mode, and make signoff from a clean checkout
