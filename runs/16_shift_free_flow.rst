@@ -156,6 +156,27 @@ drawn by ``flow/image.tcl`` from this run's DEF. Checking the IR text of the int
 run's report showed that the worst VSS drop lies at a logic inverter, not at a clock buffer as the notes said;
 the notes now say so.
 
-The release runs on these layouts follow below.
+Release runs
+------------
 
-CI (``make ci``) passed all 15 steps in 15.0 minutes in a clean clone of commit ab99740 with an empty HOME.
+With the record committed (commit 45c50c6), ``make release`` in the same clone signed off the same three layouts
+under the release bars, which compare every figure with the record, in 106.9 minutes::
+
+   signoff run signoff/velella_rp.toml --release --out build/signoff/release-base
+   PASS  slack        36 of 36 items passed, 410 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS velella_rp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/velella_rp_eco1.toml --release --out build/signoff/release-eco1
+   PASS  frozen       4 of 4 items passed, 399 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS velella_rp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/velella_rp_eco2.toml --release --out build/signoff/release-eco2
+   PASS  frozen       4 of 4 items passed, 375 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS velella_rp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make release passed
+
+Every figure of the release reports equals that of the ``--record`` runs above.
+
+CI (``make ci``) passed all 15 steps in a clean clone with an empty HOME: in 15.0 minutes on commit ab99740,
+and in 19.3 minutes on commit 44a60da, which ran beside a release sign-off on the same machine.
