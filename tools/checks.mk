@@ -122,7 +122,7 @@ define clock_report
 status=0; \
 for corner in slow fast; do \
   CLOCK_CORNER=$$corner CLOCK_LIMIT_PS=$(SCH_INSERTION_LIMIT_PS) CLOCK_REPORT=$(2)/$$corner.rpt CLOCK_DEF=$(1) \
-  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_RUN) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 \
+  CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_RUN) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 \
     || status=1; \
   if [ -s $(2)/$$corner.rpt ]; then cat $(2)/$$corner.rpt; else tail -n 20 $(2)/$$corner.log; status=1; fi; \
 done; \
@@ -130,6 +130,8 @@ exit $$status
 endef
 
 CLOCK_SPEF ?= $(PD_DIR)/final.spef
+# the constraints of the layout's own clock, whose period sets the arrival bound
+CLOCK_SDC ?= constraints/func.sdc
 clock-report:
 	$(call need,$(CLOCK_TREE_DEF))
 	$(call clock_report,$(CLOCK_TREE_DEF),$(CHECKS_DIR)/clock)
