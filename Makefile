@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-.PHONY: all signoff-ci early docs ci signoff release FORCE
+.PHONY: all signoff-ci signoff-ci-1g early early-place-1g docs ci signoff release FORCE
 all: synth
 
 include tools/tools.mk
@@ -26,10 +26,19 @@ include flow/flow.mk
 include tools/checks.mk
 include model/model.mk
 include eco/eco.mk
+include grade/grade.mk
+include tools/grade.mk
 
 # checks that run on every landing
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# the 1 GHz grade's configuration, design and bench, and the early sign-off of its placed layout
+signoff-ci-1g: $(GRADE_DIR)/sources.done
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_1g
+
+early-place-1g: 1g-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PD)/5_place.def --out $(BUILD)/signoff/early_place_1g
 
 early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
@@ -46,7 +55,7 @@ docs:
 # Every landing runs these, in this order: the bench on the RTL, synthesis, the flow through placement with its
 # equivalence, early sign-off and floorplan checks, and the known bad inputs of the project's own checks.
 CI_STEPS := docs rtl-lint signoff-ci synth equiv place equiv-place early-place check-floorplan check-floorplan-fails \
-            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails
+            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -59,24 +68,30 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the three revisions: layout folder and sign-off configuration
-REVISIONS := base eco1 eco2
+# the three revisions and the 1 GHz grade: layout folder and sign-off configuration
+REVISIONS := base eco1 eco2 1g
 LAYOUT_base := $(PD_DIR)
 LAYOUT_eco1 := $(BUILD)/eco1/pd
 LAYOUT_eco2 := $(BUILD)/eco2/pd
+LAYOUT_1g := $(GRADE_PD)
 SIGNOFF_CONFIG_base := $(CONFIG)
 SIGNOFF_CONFIG_eco1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_eco2 := signoff/$(TOP)_eco2.toml
+SIGNOFF_CONFIG_1g := $(GRADE_CONFIG)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
+# The grade's clock report reads its own constraints, its floorplan is its own, and its supply pins are
+# compared with ECO 2's.
+SIGNOFF_CHECKS_1g := $(SIGNOFF_CHECKS) supply-pins
+OWN_CHECK_VARS_1g := CLOCK_SDC=$(GRADE_SDC) PD_DIR=$(GRADE_PD)
 
 # The project's own checks on a revision's routed layout, each revision in a checks folder of its own.
 define revision_targets
 own-checks-$(1):
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(or $(SIGNOFF_CHECKS_$(1)),$(SIGNOFF_CHECKS)); do \
 	  echo "== $$$$check on $(1)"; \
-	  $(MAKE) --no-print-directory $$$$check CHECKS_DIR=$(BUILD)/checks/$(1) FINAL_DEF=$(LAYOUT_$(1))/final.def \
+	  $(MAKE) --no-print-directory $$$$check $(OWN_CHECK_VARS_$(1)) CHECKS_DIR=$(BUILD)/checks/$(1) FINAL_DEF=$(LAYOUT_$(1))/final.def \
 	    CLOCK_TREE_DEF=$(LAYOUT_$(1))/final.def CLOCK_SPEF=$(LAYOUT_$(1))/final.spef VT_LAYOUT=$(LAYOUT_$(1))/final.def \
 	    SCAN_CHAINS=$(LAYOUT_$(1))/scan_chains.tsv FLOORPLAN_PLACED=$(LAYOUT_$(1))/final.def \
 	    FLOORPLAN_CHAINS=$(LAYOUT_$(1))/scan_chains.tsv || failed="$$$$failed $$$$check"; \
@@ -95,13 +110,16 @@ endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
-# Every level from a clean checkout to GDS, the engineering-change revisions included, the test change of new
-# flops on the base, the hand-off views read back in OpenSTA, then the whole sign-off of each revision, one at a
-# time, with its figures written to the runs table, and the project's own checks on each layout. Each part runs even when an earlier one fails.
+# Every level from a clean checkout to GDS, the engineering-change revisions and the 1 GHz grade included, the
+# released DEFs against release 1.2, the test change of new flops on the base, the hand-off views read back in
+# OpenSTA, then the whole sign-off of each level, one at a time, with its figures written to the runs table,
+# and the project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory released-defs || failed="$$failed released-defs"; \
+	$(MAKE) --no-print-directory 1g || failed="$$failed 1g"; \
 	$(MAKE) --no-print-directory eco-scan-case || failed="$$failed eco-scan-case"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory -j4 handoff-readback || failed="$$failed handoff-readback"; \
@@ -109,6 +127,8 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed signoff-$$revision"; \
 	  $(MAKE) --no-print-directory own-checks-$$revision || failed="$$failed own-checks-$$revision"; \
 	done; \
+	$(MAKE) --no-print-directory released-defs-fails || failed="$$failed released-defs-fails"; \
+	$(MAKE) --no-print-directory supply-pins-fails || failed="$$failed supply-pins-fails"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

@@ -713,3 +713,101 @@ rate cut's last stage and on the arbiter's grant, and keeps the placement
 density near both low enough to add 200 cells without moving more than 400.
 The rounding adds a row of half adders, estimated at about 47 ps in RVT, which
 fits in the 60 ps reserve. The slack reached is in the run records.
+
+1 GHz speed grade
+=================
+
+The grade ``velella_rp_1g`` is the delivered revision, with both engineering
+changes, laid out anew for a core clock of 1 GHz. It drops into the place of
+ECO 2: the function, the cycles of every port, the outline, the signal and
+supply pins, the corners and every other target stay as above, and only the
+period of ``clk`` changes. The 900 MHz revisions stay as released.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Note
+   * - ``clk``
+     - 1.0 ns
+     - core clock of the grade
+   * - ``tb_clk``
+     - 6.4 ns
+     - unchanged
+   * - shift
+     - 10 ns
+     - unchanged
+
+The uncertainty (33 ps setup, 8 ps hold), the 5% derates and the corners are
+those of the 900 MHz revisions. The one-cycle bounds on the timebase toggle,
+the core reset and the scan outputs follow the period.
+
+The neighbours' delays are not known to shrink, so the port budgets stay at
+722, 445, 555 and 500 ps and the block absorbs the whole speed-up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Interface
+     - External delay
+     - Left in the block
+     - After uncertainty
+   * - ``sch``
+     - 722 ps
+     - 278 ps
+     - 245 ps
+   * - ``cnp``
+     - 445 ps
+     - 555 ps
+     - 522 ps
+   * - ``cmu``
+     - 555 ps
+     - 445 ps
+     - 412 ps
+   * - ``cfg``
+     - 500 ps
+     - 500 ps
+     - 467 ps
+
+The arrivals of the ``sch`` port registers must lie within 50 ps (5% of the
+period) of the mean register arrival, and their insertion delay stays at
+most 250 ps at the slow corner. With a mean arrival near 260 ps this leaves a
+window of about 40 ps, so the buffers that clock these registers a level ahead
+are sized by the number of registers that each one takes.
+
+The macro powers of the IR analysis scale with the clock to 2.23 mW for each
+256x64 macro and 1.34 mW for each 256x34 macro.
+
+What stays equal
+----------------
+
+* Outline, signal pins and their order equal those of ECO 2's routed layout.
+  The sign-off holds them by its frozen check against that layout.
+* The M7 straps, which are the block's supply pins, keep ECO 2's offset of
+  4.128 um from the core edge, pitch of 10.8 um and width of 0.544 um. The
+  frozen check does not cover supply pins, so the project's own check
+  compares the VDD and VSS pin shapes with ECO 2's routed layout.
+* The cycles of every port and of the context memory unit. The testbench of
+  the released revisions is used as it is, at the grade's clock.
+
+Macros, the lower grid, placement and the clock tree may differ, because the
+grade is a new layout from synthesis and not an engineering change.
+
+RTL of the grade
+----------------
+
+An RTL change of the grade is a restructuring inside a stage, made only where
+a report shows a path that no layout measure closes. The grade has one. The
+request and CNP queues load their head and skid entries whenever those are
+not needed, and not only on a push, so ``in_valid`` reaches only the count
+and ``in_ready``. In the trial layout of ECO 2's RTL at 1 GHz, the 72 late
+endpoints were all paths from ``sch*_req_valid`` into the request queues,
+the worst 25.7 ps short, most of them through the valid's fan-out into the
+enables of the 48-bit head and skid entries. The queues behave exactly as
+before at their ports. The 900 MHz revisions keep their RTL.

@@ -200,7 +200,16 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
   }
 }
 
-# one twin for each leaf
+# one twin for each leaf, sized by the registers that it takes over
+proc twin_cell {count} {
+  foreach {most cell} $::sch_twin_cells {
+    if {$count <= $most} {
+      return $cell
+    }
+  }
+  error "no twin buffer is set for $count registers"
+}
+
 set by_leaf [dict create]
 foreach inst [dict values $port_registers] {
   set pin [$inst findITerm CLK]
@@ -215,7 +224,7 @@ dict for {leaf_name pins} $by_leaf {
     puts "cts: [llength $pins] sch port registers under $leaf_name stay on their leaf"
     continue
   }
-  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_sch_$index]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [twin_cell [llength $pins]]] clkbuf_sch_$index]
   set net [odb::dbNet_create $block clknet_sch_$index]
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$parent findITerm A] getNet]
@@ -276,8 +285,10 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $cts_setup_margin
+if {$cts_hold_margin ne ""} {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 check_placement
 global_connect

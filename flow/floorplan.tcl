@@ -36,6 +36,10 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area * $core_aspect)}]
 set site_count [expr {2 * round($core_width / $site_width / 2)}]
 set row_count [expr {round($core_width / $core_aspect / $row_height)}]
+if {[info exists core_size]} {
+  set site_count [expr {round([lindex $core_size 0] / $site_width)}]
+  set row_count [expr {round([lindex $core_size 1] / $row_height)}]
+}
 set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -1,10 +1,18 @@
 include tools/layout.mk
 
 PD_DIR := $(BUILD)/pd
+
+# the 1 GHz grade's layout folder and constraints
+GRADE_DIR := $(BUILD)/1g
+GRADE_PD := $(GRADE_DIR)/pd
+GRADE_SDC := constraints/velella_rp_1g/func.sdc
+GRADE_SHIFT_SDC := constraints/velella_rp_1g/shift.sdc
 PD_NETLIST ?= $(SYNTH_NETLIST)
 PD_SDC ?= constraints/func.sdc
-PD_COMMON := flow/common.tcl flow/settings.tcl
-PD_RUN = PD_BUILD=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) \
+# a grade of the design runs the same stages with a settings file of its own on top
+PD_SETTINGS ?=
+PD_COMMON := flow/common.tcl flow/settings.tcl $(PD_SETTINGS)
+PD_RUN = PD_BUILD=$(PD_DIR) PD_SETTINGS=$(PD_SETTINGS) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) \
   PD_RESET_FLOPS=$(PD_DIR)/reset_flops.tsv TMPDIR=/tmp $(PNR_RUN)
 
 # Each stage reads the previous stage's database and writes its own database and DEF. The stamp rule
@@ -127,12 +135,16 @@ gds: $(PD_DIR)/final.gds $(PD_DIR)/final.png
 
 # hand-off views of each revision, from its own routed database
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco1 eco2
+HANDOFF_REVISIONS := base eco1 eco2 1g
 HANDOFF_LAYOUT_base := $(PD_DIR)
 HANDOFF_LAYOUT_eco1 := $(BUILD)/eco1/pd
 HANDOFF_LAYOUT_eco2 := $(BUILD)/eco2/pd
-HANDOFF_SDC_func := $(PD_SDC)
-HANDOFF_SDC_shift := $(PD_SHIFT_SDC)
+HANDOFF_LAYOUT_1g := $(GRADE_PD)
+# each revision's constraints by mode; the grade has its own
+$(foreach revision,base eco1 eco2,$(eval HANDOFF_SDC_$(revision)_func := $(PD_SDC)))
+$(foreach revision,base eco1 eco2,$(eval HANDOFF_SDC_$(revision)_shift := $(PD_SHIFT_SDC)))
+HANDOFF_SDC_1g_func := $(GRADE_SDC)
+HANDOFF_SDC_1g_shift := $(GRADE_SHIFT_SDC)
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc \
                  $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib
 
@@ -152,8 +164,8 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(1)/$(TOP)_fast.spef &: $(H
 	$$(call handoff_step,$(1),spef,spef)
 
 $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(TOP)_slow.spef \
-    $(HANDOFF_DIR)/$(1)/$(TOP)_fast.spef $(PD_SDC) $(PD_SHIFT_SDC) flow/handoff.tcl flow/timing.tcl
-	$$(call handoff_step,$(1),sdc,sdc_$$*,HANDOFF_MODE=$$* HANDOFF_SOURCE_SDC=$$(HANDOFF_SDC_$$*) HANDOFF_SDC=$$@)
+    $(HANDOFF_DIR)/$(1)/$(TOP)_fast.spef $(HANDOFF_SDC_$(1)_func) $(HANDOFF_SDC_$(1)_shift) flow/handoff.tcl flow/timing.tcl
+	$$(call handoff_step,$(1),sdc,sdc_$$*,HANDOFF_MODE=$$* HANDOFF_SOURCE_SDC=$$(HANDOFF_SDC_$(1)_$$*) HANDOFF_SDC=$$@)
 
 $(HANDOFF_DIR)/$(1)/work/model_%.sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc
 	grep -v '^set_driving_cell' $$< > $$@

@@ -72,6 +72,13 @@ if {$step eq "sdc"} {
       lappend text "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
       continue
     }
+    # a file of the project that the SDC sources from its own folder is copied in its place
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> included]} {
+      set file [open [file join [file dirname $source_sdc] $included]]
+      lappend text "# from $included" {*}[split [string trimright [read $file]] \n]
+      close $file
+      continue
+    }
     if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]\s*$} $line]} {
       lappend text "# scan_en is left free in this copy. OpenSTA passes no clock edge through an integrated clock gate"
       lappend text "# whose test enable is held at 1, so with the case analysis every register behind a gate goes"

@@ -21,8 +21,16 @@ foreach inst [$block getInsts] {
 }
 set strap_pitch 5.4
 set strap_half_width 0.272
-for {set step 0} {$step < 50} {incr step} {
-  set strap_offset [expr {2.4 + $step * 0.108}]
+# A grade that must keep the supply pins of a delivered layout gives their offset, and its macros must then
+# stand clear of it.
+set first_offset 2.4
+set offset_steps 50
+if {[info exists m7_strap_offset]} {
+  set first_offset $m7_strap_offset
+  set offset_steps 1
+}
+for {set step 0} {$step < $offset_steps} {incr step} {
+  set strap_offset [expr {$first_offset + $step * 0.108}]
   set crossed 0
   foreach edge $edges {
     set from_centre [expr {fmod($edge - $core_x - $strap_offset + 100 * $strap_pitch, $strap_pitch)}]

@@ -20,8 +20,8 @@ global_route -congestion_report_file $build_dir/7_global_route_congestion.rpt -v
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_global_route_congestion.rpt
 check_placement

@@ -52,3 +52,14 @@ set place_density 0.65
 set scan_chain_count 16
 set scan_core_chains 15
 set scan_west_chains 8
+
+# clock tree
+# twin buffer that takes the sch port registers a level ahead, by the most registers that it clocks
+set sch_twin_cells {100000 BUFx8_ASAP7_75t_L}
+# repair margins in ps on placement parasitics; an empty hold margin leaves hold to the routing stage
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# routing
+set route_setup_margin 5
+set route_hold_margin 5

@@ -1,0 +1,115 @@
+# The 1 GHz grade: the RTL and testbench of ECO 2 with the grade's own changes inside a stage, synthesized and
+# laid out anew with the grade's constraints and settings, on the outline and pins of ECO 2's routed layout.
+# Its folder and constraints are named with the layout stages.
+GRADE_PATCHES := $(ECO_PATCHES_eco2) grade/port_queues.patch
+GRADE_SDC_FILES := constraints/velella_rp_1g/period.sdc $(GRADE_SDC) $(GRADE_SHIFT_SDC)
+GRADE_SETTINGS := flow/settings_1g.tcl
+GRADE_RTL = $(addprefix $(GRADE_DIR)/,$(RTL_FILES))
+GRADE_NETLIST := $(GRADE_DIR)/synth/$(TOP).v
+GRADE_CONFIG := signoff/$(TOP)_1g.toml
+
+# patched copy of the sources
+$(GRADE_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(GRADE_PATCHES) designs/$(TOP)_1g.json,1g)
+
+$(GRADE_DIR)/sources.done: $(GRADE_DIR)/sources.sha256
+	rm -rf $(GRADE_DIR)/rtl $(GRADE_DIR)/tb $@
+	mkdir -p $(GRADE_DIR)
+	cp -r rtl tb $(GRADE_DIR)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(GRADE_DIR) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	$(call eco_local_design,1g)
+	ln -sfn $(CURDIR)/scripts $(GRADE_DIR)/scripts
+	touch $@
+
+# every bench run of the locked testbench on the grade's RTL, at the grade's clock
+$(GRADE_DIR)/bench/passed: $(GRADE_DIR)/sources.done tools/bench.sh
+	rm -f $@
+	cd $(GRADE_DIR) && TMPDIR=/tmp sh $(CURDIR)/tools/bench.sh bench
+	touch $@
+
+# the grade's netlist proved equal to its RTL
+$(GRADE_DIR)/equiv/passed: $(GRADE_NETLIST)
+	rm -f $@
+	$(MAKE) --no-print-directory RTL_FILES="$(GRADE_RTL)" EQUIV_NETLIST=$(GRADE_NETLIST) \
+	  EQUIV_STAGES=$(GRADE_DIR)/synth/stages EQUIV_DIR=$(GRADE_DIR)/equiv/synth $(GRADE_DIR)/equiv/synth/passed
+	touch $@
+
+# layout stages of the base, run in the grade's folder with its netlist, constraints and settings
+GRADE_LAYOUT_MAKE = $(MAKE) --no-print-directory PD_DIR=$(GRADE_PD) PD_NETLIST=$(GRADE_NETLIST) PD_SDC=$(GRADE_SDC) \
+  PD_SHIFT_SDC=$(GRADE_SHIFT_SDC) PD_SETTINGS=$(GRADE_SETTINGS)
+
+1g-sources: $(GRADE_DIR)/sources.done
+1g-bench: $(GRADE_DIR)/bench/passed
+1g-synth: $(GRADE_NETLIST)
+1g-equiv: $(GRADE_DIR)/equiv/passed
+
+1g-place: $(GRADE_NETLIST)
+	$(GRADE_LAYOUT_MAKE) place
+
+# The stages' own stamps decide what runs again, so the layout make is always asked.
+$(GRADE_PD)/final.odb $(GRADE_PD)/final.def $(GRADE_PD)/final.spef $(GRADE_PD)/final.gds &: $(GRADE_NETLIST) FORCE
+	$(GRADE_LAYOUT_MAKE) gds
+
+1g-layout: $(GRADE_PD)/final.gds
+
+1g: 1g-bench 1g-equiv 1g-layout
+
+.PHONY: 1g-sources 1g-bench 1g-synth 1g-equiv 1g-place 1g-layout 1g
+
+# The grade's M7 straps are its supply pins and must be those of ECO 2's routed layout.
+SUPPLY_LAYOUT ?= $(GRADE_PD)/final.def
+SUPPLY_REFERENCE := $(BUILD)/eco2/pd/final.def
+
+supply-pins:
+	$(call need,$(SUPPLY_LAYOUT))
+	$(call need,$(SUPPLY_REFERENCE))
+	python3 scripts/supply_pins.py --layout $(SUPPLY_LAYOUT) --reference $(SUPPLY_REFERENCE)
+
+# The same check must fail on a copy of ECO 2's layout with one VDD strap a site to the east.
+SUPPLY_BAD := $(CHECKS_DIR)/supply_moved_strap
+supply-pins-fails:
+	$(call need,$(SUPPLY_REFERENCE))
+	@mkdir -p $(SUPPLY_BAD)
+	awk '/^    - VDD \+ NET VDD/ {pin = 1} pin && !moved && /\+ LAYER M7/ {$$5 += 108; $$9 += 108; moved = 1; $$0 = "        " $$0} {print}' \
+	  $(SUPPLY_REFERENCE) > $(SUPPLY_BAD)/layout.def
+	@if python3 scripts/supply_pins.py --layout $(SUPPLY_BAD)/layout.def --reference $(SUPPLY_REFERENCE) > $(SUPPLY_BAD)/check.txt; then \
+	  cat $(SUPPLY_BAD)/check.txt; echo "the check passed a layout with a moved strap"; exit 1; fi
+	cat $(SUPPLY_BAD)/check.txt
+	grep -q '^FAIL VDD: 1 shapes of the reference are missing and 1 are new' $(SUPPLY_BAD)/check.txt
+	@echo "supply-pins-fails: the moved strap was found"
+
+# The released revisions stay as released: their final DEFs must be those of release 1.2 (run 16).
+RELEASED_DEF_base := 4009f295192ba6848ae4d92b82705f397028c0cb123de3beaac0bee0e0ae501d
+RELEASED_DEF_eco1 := c9fd4b57f0be858b9c0763e687e3ebaf64ed4a914be2c659853af63d51634bab
+RELEASED_DEF_eco2 := 52e9aefb270426410b37dcd6bfe1b1d1cb4f15ecadb594521aafc9350dce6835
+RELEASED_LAYOUT_base ?= $(PD_DIR)/final.def
+RELEASED_LAYOUT_eco1 ?= $(BUILD)/eco1/pd/final.def
+RELEASED_LAYOUT_eco2 ?= $(BUILD)/eco2/pd/final.def
+
+released-defs:
+	@failed=0; \
+	for revision in base eco1 eco2; do \
+	  case $$revision in base) layout=$(RELEASED_LAYOUT_base); sum=$(RELEASED_DEF_base);; \
+	    eco1) layout=$(RELEASED_LAYOUT_eco1); sum=$(RELEASED_DEF_eco1);; eco2) layout=$(RELEASED_LAYOUT_eco2); sum=$(RELEASED_DEF_eco2);; esac; \
+	  if [ ! -s $$layout ]; then echo "FAIL $$revision: $$layout is missing"; failed=1; continue; fi; \
+	  built=$$(sha256sum < $$layout | cut -d' ' -f1); \
+	  if [ "$$built" = "$$sum" ]; then echo "released-defs: $$revision equals release 1.2 ($$(echo $$sum | cut -c1-8))"; \
+	  else echo "FAIL $$revision: $$layout has SHA-256 $$(echo $$built | cut -c1-8), release 1.2 has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The same check must fail when ECO 1's DEF has one coordinate changed.
+RELEASED_BAD := $(CHECKS_DIR)/released_changed
+released-defs-fails:
+	$(call need,$(RELEASED_LAYOUT_eco1))
+	@mkdir -p $(RELEASED_BAD)
+	sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' $(RELEASED_LAYOUT_eco1) > $(RELEASED_BAD)/eco1.def
+	@if $(MAKE) --no-print-directory released-defs RELEASED_LAYOUT_eco1=$(RELEASED_BAD)/eco1.def > $(RELEASED_BAD)/check.txt 2>&1; then \
+	  cat $(RELEASED_BAD)/check.txt; echo "the check passed a changed DEF"; exit 1; fi
+	cat $(RELEASED_BAD)/check.txt
+	grep -q '^FAIL eco1: ' $(RELEASED_BAD)/check.txt
+	@echo "released-defs-fails: the changed DEF was found"
+
+.PHONY: supply-pins supply-pins-fails released-defs released-defs-fails
