@@ -141,10 +141,18 @@ foreach inst $macros {
       set nearest $leaf
     }
   }
+  set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+    set parent [driver_of $feed]
+    if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+      break
+    }
+    set feed [[$parent findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
@@ -241,6 +249,88 @@ dict for {leaf_name pins} $by_leaf {
 global_connect
 detailed_placement
 puts "cts: $moved sch port registers on $index twins one level up"
+
+# twins tuned to one arrival
+# Each twin takes the buffer, or the pair of buffers in series, that brings the latest of its registers
+# nearest the set lead ahead of the mean register arrival. Placement estimates put the tree about 15 ps
+# late, but each twin's offset from the mean within 3 ps of the extracted one.
+if {[llength $sch_twin_choices] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock clk -edge_triggered -clock_pins]] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sch_twin_lead_ps}]
+
+  proc latest_sink {twin} {
+    set latest 0.0
+    foreach iterm [[[$twin findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    return $latest
+  }
+
+  # a twin fed from the net of the given level above its leaf, through an optional first buffer
+  proc set_twin {twin feed lead cell} {
+    set block [ord::get_db_block]
+    set name [$twin getName]
+    set old_lead [$block findInst ${name}_lead]
+    if {$old_lead ne "NULL"} {
+      set lead_net [[$old_lead findITerm Y] getNet]
+      odb::dbInst_destroy $old_lead
+      odb::dbNet_destroy $lead_net
+    }
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect $feed
+    $twin swapMaster [[ord::get_db] findMaster $cell]
+    if {$lead ne ""} {
+      set lead_inst [odb::dbInst_create $block [[ord::get_db] findMaster $lead] ${name}_lead]
+      set lead_net [odb::dbNet_create $block clknet_${name}_lead]
+      $lead_net setSigType CLOCK
+      [$twin findITerm A] disconnect
+      [$lead_inst findITerm A] connect $feed
+      [$lead_inst findITerm Y] connect $lead_net
+      [$twin findITerm A] connect $lead_net
+      $lead_inst setLocation {*}[$twin getLocation]
+      $lead_inst setPlacementStatus PLACED
+    }
+  }
+
+  foreach twin [$block getInsts] {
+    if {![regexp {^clkbuf_sch_\d+$} [$twin getName]]} {
+      continue
+    }
+    set feeds [list [[$twin findITerm A] getNet]]
+    set above [driver_of [lindex $feeds 0]]
+    if {$above ne "NULL" && [regexp {^BUF} [[$above getMaster] getName]]} {
+      lappend feeds [[$above findITerm A] getNet]
+    }
+    set best {}
+    set best_error inf
+    foreach level [lrange {1 2} 0 [expr {min([llength $feeds], $sch_twin_levels) - 1}]] {
+      foreach lead [concat [list ""] $sch_twin_leads] {
+        foreach cell $sch_twin_choices {
+          set_twin $twin [lindex $feeds $level-1] $lead $cell
+          set error [expr {abs([latest_sink $twin] - $target)}]
+          if {$error < $best_error} {
+            set best [list $level $lead $cell]
+            set best_error $error
+          }
+        }
+      }
+    }
+    lassign $best level lead cell
+    set_twin $twin [lindex $feeds $level-1] $lead $cell
+    puts [format "cts: %s fed %d level%s up as %s%s, latest register %.1f ps from the target" [$twin getName] \
+      $level [expr {$level > 1 ? "s" : ""}] [expr {$lead eq "" ? "" : "$lead then "}] $cell \
+      [expr {[latest_sink $twin] - $target}]]
+  }
+  detailed_placement
+}
 
 # timebase tree
 # The tree builder can leave a clock of a few registers without a buffer, so such a clock gets one here.

@@ -54,8 +54,16 @@ set scan_core_chains 15
 set scan_west_chains 8
 
 # clock tree
+# levels above the nearest leaf from which each SRAM's clock buffer is fed
+set macro_clock_levels_up 0
 # twin buffer that takes the sch port registers a level ahead, by the most registers that it clocks
 set sch_twin_cells {100000 BUFx8_ASAP7_75t_L}
+# cells, and first cells of a pair in series, from which each twin may be tuned to one arrival; none leaves
+# the twins as sized
+set sch_twin_choices {}
+set sch_twin_leads {}
+set sch_twin_lead_ps 25
+set sch_twin_levels 1
 # repair margins in ps on placement parasitics; an empty hold margin leaves hold to the routing stage
 set cts_setup_margin 10
 set cts_hold_margin 10
