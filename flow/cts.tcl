@@ -369,6 +369,28 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunk trunk nets on the clock_trunk rule"
 
+# scheduler port registers pulled into a band along the north edge
+# A grade whose port budget leaves no room for a long wire moves each request queue or response register that
+# placement left deeper than the band to the band's lower edge. This follows the tree, which a change to the
+# placement would build anew, and the register keeps its leaf.
+if {$sch_band_depth ne ""} {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band_low [expr {[$core yMax] - round($sch_band_depth * $dbu / $row_height) * $row_height}]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_lane[01]\.(u_sch_queue\.|sch_rsp_)} [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      if {$y < $band_low} {
+        $inst setLocation $x $band_low
+        incr pulled
+      }
+    }
+  }
+  detailed_placement
+  puts [format "cts: %d scheduler port registers pulled up to %.2f um" $pulled [expr {$band_low / double($dbu)}]]
+}
+
 # timing against the built tree
 # Read again with this flag set, the port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1

@@ -54,6 +54,9 @@ set scan_core_chains 15
 set scan_west_chains 8
 
 # clock tree
+# depth of a band along the north edge into which the scheduler port registers are pulled once the tree is
+# built; none leaves them where they are placed
+set sch_band_depth {}
 # levels above the nearest leaf from which each SRAM's clock buffer is fed
 set macro_clock_levels_up 0
 # twin buffer that takes the sch port registers a level ahead, by the most registers that it clocks

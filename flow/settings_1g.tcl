@@ -10,6 +10,12 @@ set core_size {262.44 174.96}
 set m7_strap_offset 4.128
 
 # clock tree
+# Left where global placement put them, two skid registers of lane 0's request queue stood 20.2 um from the
+# north edge, past the 20 um that the scheduler budget allows. Fenced into a band of 16 um, the worst setup
+# at global route fell from +14.0 to -12.4 ps. Pulled up to the band after placement, 16 registers moved,
+# and the tree built on that placement had eight levels instead of seven, 18 ps later at its mean. So the
+# registers that land deeper are pulled up once the tree is built.
+set sch_band_depth 16
 # The sch port registers must arrive within 50 ps of the mean and by 250 ps, a window of about 40 ps. With one
 # BUFx8 twin for every leaf, the twins that took 2 or 3 registers clocked them 38 ps ahead of the one that took
 # 40, so a twin's size follows its load.
