@@ -208,3 +208,76 @@ left open.
        event of that context then took the older entry from the buffer.
      - A full buffer retires first and the new write takes its place.
      - ``model_cases`` (MC-P11), pipeline model
+
+1 GHz speed grade
+=================
+
+The plan of the 1 GHz grade (*velella-rp specification*, section 1 GHz speed
+grade) was reviewed before its first layout, and its findings were fixed in
+the plan. Runs 17 and 18 are layout runs, described in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 40 30 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - serious
+     - The draft let the grade's RTL add up to two cycles of response
+       latency, but the testbench of the released revisions fails any
+       uncontended response that is not exactly 9 cycles and fixes the
+       context memory unit's cycles, so such a change could only end as a
+       miss.
+     - The grade keeps every cycle of the released pipeline. An RTL change is
+       a restructuring inside a stage, made only where a report calls for it.
+     - the released testbench at 1.0 ns on the grade's RTL (sign-off bench
+       of ``velella_rp_1g``), run 17
+   * - GR-2
+     - serious
+     - The grid chooses its M7 strap offset from the macro edges, and those
+       straps are the block's supply pins. A macro moved for timing moves the
+       supply pins, and the frozen pins check skips supply terminals, so the
+       grade would pass and not drop in.
+     - The grade keeps ECO 2's strap offset, pitch and width, and an own
+       check compares its supply pins with ECO 2's layout.
+     - ``make supply-pins`` and ``supply-pins-fails``
+   * - GR-3
+     - serious
+     - The draft budgets scaled every port budget with the period (650, 400,
+       500 and 450 ps). With the scheduler's grant loop still at 722 ps, the
+       chip would miss by 72 ps while the block passed.
+     - The budgets stay at 722, 445, 555 and 500 ps, and the port paths are
+       rebuilt first.
+     - the grade's constraints against the limits (sign-off ``sdc``), runs 17
+       and 18
+   * - GR-4
+     - serious
+     - The grade shared the flow scripts with the released revisions, so a
+       flow change for the grade could reach them and renew their records.
+     - The grade has its own settings and constraints, and ``make signoff``
+       fails unless the released DEFs equal those of release 1.2.
+     - ``make released-defs`` and ``released-defs-fails``
+   * - GR-5
+     - serious
+     - The sign-off allows port registers 5% of the period from the mean
+       arrival, 50 ps at 1 GHz, while the ``sch`` registers sat 50.6 ps from it
+       and the own clock report read the 900 MHz constraints.
+     - The grade's tree is built for the 50 ps bound, and the clock report
+       reads the grade's constraints.
+     - ``make own-checks-1g`` (clock report), run 18
+   * - GR-6
+     - minor
+     - The cell setting of 100,000 was called a ceiling, but the sign-off
+       allows 1.5 times the setting.
+     - The setting stays at twice the planned 50,000 cells, and is called a
+       setting.
+     - sign-off ``size``
+   * - GR-7
+     - minor
+     - The scaled macro powers were rounded down (2.22 and 1.33 mW).
+     - Rounded up to 2.23 and 1.34 mW.
+     - sign-off ``ir``

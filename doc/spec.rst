@@ -778,8 +778,21 @@ The neighbours' delays are not known to shrink, so the port budgets stay at
 The arrivals of the ``sch`` port registers must lie within 50 ps (5% of the
 period) of the mean register arrival, and their insertion delay stays at
 most 250 ps at the slow corner. With a mean arrival near 260 ps this leaves a
-window of about 40 ps, so the buffers that clock these registers a level ahead
-are sized by the number of registers that each one takes.
+window of about 40 ps. The buffers that clock these registers a level ahead
+are therefore tuned, each to bring its registers 35 ps ahead of the mean.
+
+The grade's layout differs from the released one in a few settings, each
+derived in the run records:
+
+* the ``sch`` twins are sized by load and tuned to one arrival, with a buffer in
+  series or a feed a level further up where a size alone does not reach it;
+* the SRAM clock buffers are fed a level above the nearest leaf, so the SRAMs
+  are clocked about a buffer ahead of the registers that drive them, against
+  the 50 ps hold of their inputs;
+* hold is repaired on global routes only, to 8 ps;
+* a request-queue or response register that placement leaves deeper than
+  16 um from the north edge is pulled up to that depth once the tree is
+  built, within the 20 um of section Scheduler port budget.
 
 The macro powers of the IR analysis scale with the clock to 2.23 mW for each
 256x64 macro and 1.34 mW for each 256x34 macro.

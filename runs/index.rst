@@ -221,6 +221,51 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 1 edge (base)
      - 0
      - 22,218 (base)
+   * - 17 1 GHz grade, trial on ECO 2's RTL
+     - 8,441
+     - routed (flow's extraction)
+     - -25.7
+     - -691
+     - +6.8
+     - 3 edges
+     - 0
+     - 22,290
+   * - 17 1 GHz grade, attempt 1: queues' valid off the data enables
+     - 8,431
+     - routed (flow's extraction)
+     - +19.8
+     - 0
+     - +6.5
+     - 10 edges
+     - 0
+     - 22,236
+   * - 18 1 GHz grade, twins sized by load
+     - 8,431
+     - routed; sign-off timing PASS (+24.8, +4.3)
+     - +18.7
+     - 0
+     - +7.2
+     - 7 edges
+     - 0
+     - 22,251
+   * - 18 1 GHz grade, SRAM clocks a level up, twins tuned 35 ps ahead, hold on global routes to 8 ps
+     - 8,431
+     - routed; whole sign-off SIGNOFF PASS (+28.5, +6.3)
+     - +20.6
+     - 0
+     - +6.8
+     - 1 edge
+     - 0
+     - 22,167
+   * - 18 1 GHz grade, attempt 2: the same, port registers pulled to the band after the tree
+     - 8,431
+     - routed (flow's extraction)
+     - +18.5
+     - 0
+     - +5.9
+     - 2 edges
+     - 0
+     - 22,174
 
 Records
 -------
@@ -241,3 +286,5 @@ Records
 - Run 14: hand-off views read back, and hold in the ECO stage
 - Run 15: make signoff under the release bars from a clean checkout
 - Run 16: scan_en free in the layout flow's shift mode, and make signoff from a clean checkout
+- Run 17: the 1 GHz grade's trial layout, and the request queues' valid taken off their data
+- Run 18: the 1 GHz grade's scheduler registers in their clock window, and its hold buffers by cause
