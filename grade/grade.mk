@@ -48,9 +48,12 @@ GRADE_LAYOUT_MAKE = $(MAKE) --no-print-directory PD_DIR=$(GRADE_PD) PD_NETLIST=$
 1g-place: $(GRADE_NETLIST)
 	$(GRADE_LAYOUT_MAKE) place
 
-# The stages' own stamps decide what runs again, so the layout make is always asked.
+# The stages' own stamps decide what runs again, so the layout make is always asked. Inside that make, and in
+# the checks that read the grade's folder as theirs, the layout stages' own rules name these files.
+ifneq ($(PD_DIR),$(GRADE_PD))
 $(GRADE_PD)/final.odb $(GRADE_PD)/final.def $(GRADE_PD)/final.spef $(GRADE_PD)/final.gds &: $(GRADE_NETLIST) FORCE
 	$(GRADE_LAYOUT_MAKE) gds
+endif
 
 1g-layout: $(GRADE_PD)/final.gds
 
