@@ -15,6 +15,22 @@ velella_rp,setup_slack_ns,0.040524
 velella_rp,synth_cells,47465
 velella_rp,timed_endpoints,57023
 velella_rp,wire_length_um,553618
+velella_rp_1g,bench_flow_events_per_kcycle,333.3
+velella_rp_1g,bench_lane_events_per_kcycle,951.5
+velella_rp_1g,bench_response_cycles,9
+velella_rp_1g,cell_area_um2,9231.82
+velella_rp_1g,core_area_um2,45916.5
+velella_rp_1g,die_area_um2,47824.7
+velella_rp_1g,excepted_endpoints,30
+velella_rp_1g,exceptions,14
+velella_rp_1g,hold_slack_ns,0.005087
+velella_rp_1g,max_delays_ns,7.4
+velella_rp_1g,period_ns,1
+velella_rp_1g,power_mw,117.543
+velella_rp_1g,setup_slack_ns,0.027097
+velella_rp_1g,synth_cells,48128
+velella_rp_1g,timed_endpoints,57023
+velella_rp_1g,wire_length_um,551012
 velella_rp_eco1,bench_flow_events_per_kcycle,333.3
 velella_rp_eco1,bench_lane_events_per_kcycle,950.2
 velella_rp_eco1,bench_response_cycles,9
