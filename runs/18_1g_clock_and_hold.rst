@@ -114,7 +114,8 @@ The changes kept in attempt 2, all in the grade's settings and all off for the r
   placement gave a tree one level deeper.
 
 Hold buffers by what they drive, from attempt 1 to attempt 2. The clock-tree column counts what that stage
-left; the routed column is the whole layout.
+left. The routing stage repairs hold only on global routes, so its count at global route is that of the routed
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +123,9 @@ left; the routed column is the whole layout.
 
    * - Kind
      - Attempt 1, clock tree
-     - Attempt 1, routed
+     - Attempt 1, global route
      - Attempt 2, clock tree
-     - Attempt 2, routed
+     - Attempt 2, global route
    * - scan inputs
      - 1,035
      - 2,135

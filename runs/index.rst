@@ -266,6 +266,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 2 edges
      - 0
      - 22,174
+   * - 19 make signoff of the three revisions and the 1 GHz grade in a clean clone
+     - 8,380; 8,431 (grade)
+     - sign-off of base, ECO 1, ECO 2 and the grade, SIGNOFF PASS
+     - +40.5, +42.7, +50.1; +27.1 (grade, 1.0 ns)
+     - 0
+     - +8.0; +5.1 (grade)
+     - 1 edge (base); 2 edges (grade)
+     - 0
+     - 22,218 (base); 22,174 (grade)
 
 Records
 -------
@@ -288,3 +297,4 @@ Records
 - Run 16: scan_en free in the layout flow's shift mode, and make signoff from a clean checkout
 - Run 17: the 1 GHz grade's trial layout, and the request queues' valid taken off their data
 - Run 18: the 1 GHz grade's scheduler registers in their clock window, and its hold buffers by cause
+- Run 19: make signoff of the three revisions and the 1 GHz grade from a clean checkout
