@@ -108,6 +108,15 @@ The read-back of the grade's hand-off views in OpenSTA::
    readback: 1g func fast: setup 115.6 ps, hold 5.9 ps, 2 endpoints without a clock, 2 of them bounded by an exception
    readback: 1g shift fast: setup 925.6 ps, hold 5.9 ps, 0 endpoints without a clock, 0 of them bounded by an exception
 
+Once the record rows were committed (commit fda0bd3), ``make release`` ran the sign-off of each level under
+the release bars on the same layouts, which compare every figure with the record. It passed in 90 minutes::
+
+   SIGNOFF PASS velella_rp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make release passed
+
 Not checked here: the power and the IR drop rest on the typical-only SRAM views, and capture in test mode has
 no sign-off mode, as for the released revisions. The grade's port registers sit 6.8 ps inside the 50 ps bound and
 10.3 ps under the 250 ps limit by the own clock report.

@@ -268,7 +268,7 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 22,174
    * - 19 make signoff of the three revisions and the 1 GHz grade in a clean clone
      - 8,380; 8,431 (grade)
-     - sign-off of base, ECO 1, ECO 2 and the grade, SIGNOFF PASS
+     - sign-off of base, ECO 1, ECO 2 and the grade, SIGNOFF PASS, then the release runs
      - +40.5, +42.7, +50.1; +27.1 (grade, 1.0 ns)
      - 0
      - +8.0; +5.1 (grade)
