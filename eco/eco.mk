@@ -1,14 +1,19 @@
 include tools/eco.mk
 
 # ECO revisions, each a copy of rtl/ and tb/ with its patches applied. ECO 2 carries ECO 1, and its layout
-# change is made on ECO 1's routed database.
-ECO_REVISIONS := eco1 eco2
+# change is made on ECO 1's routed database. ECO 3 carries both, and its gate patch is found on ECO 2's
+# netlist, but it is laid out in metal only on the spare level (eco/spare.mk).
+ECO_REVISIONS := eco1 eco2 eco3
 ECO_PATCHES_eco1 := eco/eco1_rounding.patch eco/eco1_bench.patch
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_cnp_precedence.patch eco/eco2_bench.patch
 ECO_PREVIOUS_eco1 := base
 ECO_PREVIOUS_eco2 := eco1
 ECO_START_eco1 := $(PD_DIR)/final
 ECO_START_eco2 := $(BUILD)/eco1/pd/final
+ECO_PATCHES_eco3 := $(ECO_PATCHES_eco2) eco/eco3_target.patch
+ECO_PREVIOUS_eco3 := eco2
+ECO_START_eco3 := $(BUILD)/eco2/pd/final
+ECO_METAL_eco3 := 1
 
 # the bench run that holds each revision's new directed case, and the failure it gives before the change
 ECO_CASE_eco1 := +test=rate
@@ -104,6 +109,7 @@ $(BUILD)/$(1)/patch_proved: $(BUILD)/$(1)/patched.v
 	  $(BUILD)/$(1)/equiv/passed
 	touch $$@
 
+ifneq ($(ECO_METAL_$(1)),1)
 # the change made on the routed database
 $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.def $(BUILD)/$(1)/pd/final.spef &: $(ECO_START_$(1)).odb \
     $(BUILD)/$(1)/patch.txt $(BUILD)/$(1)/patch_proved flow/eco.tcl $(PD_COMMON) $(PD_TIMING)
@@ -123,11 +129,13 @@ $(BUILD)/$(1)/pd/final.png: $(BUILD)/$(1)/pd/final.def flow/image.tcl
 	  openroad -exit -no_splash flow/image.tcl > $(BUILD)/$(1)/pd/final_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/pd/final_image.log; exit 1; }
 
+$(1)-layout: $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.gds $(BUILD)/$(1)/pd/final.png
+endif
+
 $(1)-sources: $(BUILD)/$(1)/sources.done
 $(1)-bench: $(BUILD)/$(1)/bench/passed $(BUILD)/$(1)/before/failed
 $(1)-synth: $(BUILD)/$(1)/synth/$(TOP).v
 $(1)-patch: $(BUILD)/$(1)/patch_proved
-$(1)-layout: $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.gds $(BUILD)/$(1)/pd/final.png
 $(1): $(1)-bench $(1)-patch $(1)-layout
 
 .PHONY: $(1)-sources $(1)-bench $(1)-synth $(1)-patch $(1)-layout $(1)
