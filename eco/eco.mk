@@ -14,6 +14,9 @@ ECO_PATCHES_eco3 := $(ECO_PATCHES_eco2) eco/eco3_target.patch
 ECO_PREVIOUS_eco3 := eco2
 ECO_START_eco3 := $(BUILD)/eco2/pd/final
 ECO_METAL_eco3 := 1
+# A change in metal only has no room for a rebuilt cone, so its search may give a changed net new readers
+# of their own and build its new function from its old one.
+ECO_SEARCH_eco3 := --compose
 
 # the bench run that holds each revision's new directed case, and the failure it gives before the change
 ECO_CASE_eco1 := +test=rate
@@ -97,7 +100,7 @@ $(BUILD)/$(1)/start.v: $(ECO_START_$(1)).def
 $(BUILD)/$(1)/patch.txt $(BUILD)/$(1)/patched.v &: $(BUILD)/$(1)/synth/$(TOP).v $(BUILD)/$(1)/start.v scripts/eco_diff.py
 	python3 scripts/eco_diff.py --old $(BUILD)/$(1)/start.v --new $(BUILD)/$(1)/synth/$(TOP).v \
 	  $(addprefix --lib ,$(SLOW_LIBS)) --prefix $(1)_ --inserted 'scan_out*' --solver "$(ECO_SOLVER)" \
-	  --limit $(ECO_CELL_LIMIT) --patch $(BUILD)/$(1)/patch.txt --netlist $(BUILD)/$(1)/patched.v \
+	  --limit $(ECO_CELL_LIMIT) $(ECO_SEARCH_$(1)) --patch $(BUILD)/$(1)/patch.txt --netlist $(BUILD)/$(1)/patched.v \
 	  > $(BUILD)/$(1)/patch.log || { cat $(BUILD)/$(1)/patch.log; exit 1; }
 	cat $(BUILD)/$(1)/patch.log
 
@@ -266,3 +269,4 @@ eco-scan-case-hold:
 	$(call scan_case_hold,$(SCAN_CASE_LOG))
 
 .PHONY: eco-scan-case eco-scan-case-fails eco-scan-case-stale eco-scan-case-chains eco-scan-case-hold
+include eco/spare.mk

@@ -29,6 +29,9 @@ NAMED = re.compile(r"^(DFF|SDF|ICG|fakeram)")
 
 CLOCK_PINS = ("CLK", "clk")
 
+# gates that compose a changed net's new function
+COMPOSE_CELLS = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R", "not": "INVx1_ASAP7_75t_R"}
+
 # the cell's function, whatever its drive strength and threshold voltage
 CELL_CLASS = re.compile(r"x(?:p\d+|\d+)\w*?_ASAP7_75t_\w+$")
 
@@ -443,11 +446,12 @@ def levels(netlist, order, known):
 
 
 def rectify(old, old_order, old_value, new, new_value, library, compiled, changed, new_by_value, cost_of,
-            level_of):
+            level_of, pool=None):
     """Old nets whose function alone can be changed to give every register and output behind them their new
     inputs. Each comes with a net that has the needed values, from either netlist, the cost in added gates
     and the gate levels that it adds in front of the sinks. changed holds the named pins whose inputs
-    differ."""
+    differ. With a pool of nets, a net may also change for only those of its readers that lead to changed
+    pins alone, and its new function may be built from its old one and one or two nets of the pool."""
     readers = defaultdict(list)
     for cell, pins in old.inputs.items():
         for pin, net in pins.items():
@@ -472,9 +476,27 @@ def rectify(old, old_order, old_value, new, new_value, library, compiled, change
     changed_set = set(changed)
     found = []
     for target in candidates:
+        for gates, sinks, moved in reader_groups(old, readers, target, changed_set, pool is not None):
+            fit = fit_target(old, old_value, new, new_value, library, compiled, target, gates, sinks, position,
+                             new_by_value, cost_of, level_of, pool)
+            if fit is not None:
+                found.append((target, sinks, gates, fit, moved))
+    return found, readers
+
+
+def reader_groups(old, readers, target, changed_set, partial):
+    """the gates and sinks behind all readers of a net, and, where asked, behind only those readers that lead
+    to changed pins alone, with the readers that would move to the new net"""
+    def behind(start_cells):
         gates = set()
         sinks = set()
-        stack = [target]
+        stack = []
+        for cell, pin in start_cells:
+            if old.named(cell):
+                sinks.add((cell, pin))
+            elif cell not in gates:
+                gates.add(cell)
+                stack.extend(old.outputs[cell].values())
         while stack:
             net = stack.pop()
             if old.ports.get(net) == "output":
@@ -485,57 +507,122 @@ def rectify(old, old_order, old_value, new, new_value, library, compiled, change
                 elif cell not in gates:
                     gates.add(cell)
                     stack.extend(old.outputs[cell].values())
-        if not sinks & changed_set:
-            continue
-        fits = []
-        for forced in (0, MASK):
-            value = {target: forced}
-            for cell in sorted(gates, key=position.get):
-                master = old.cells[cell][0]
-                for pin, net in old.outputs[cell].items():
-                    code, names, _ = compiled[library[master]["functions"][pin]]
-                    scope = {"MASK": MASK}
-                    for name in names:
-                        source = old.inputs[cell][name]
-                        scope[name] = value.get(source, old_value[source])
-                    value[net] = eval(code, scope) & MASK
-            fit = MASK
-            for cell, pin in sinks:
-                net = old.inputs[cell][pin] if cell != "-" else pin
-                wanted = new_value[new_pin_net(new, cell, pin)] if new_pin_net(new, cell, pin) else old_value[net]
-                fit &= ~(value.get(net, old_value[net]) ^ wanted) & MASK
-            fits.append(fit)
-        if fits[0] | fits[1] != MASK:
-            continue
-        must_one = fits[1] & ~fits[0] & MASK
-        must_zero = fits[0] & ~fits[1] & MASK
-        care = must_one | must_zero
-        outputs = {net for cell in gates for net in old.outputs[cell].values()} | {target}
+        return gates, sinks
 
-        # the latest level at which the new function can arrive without deepening any sink
-        distance = {target: 0}
+    gates, sinks = behind(readers[target])
+    if old.ports.get(target) == "output":
+        sinks.add(("-", target))
+    if not sinks & changed_set:
+        return []
+    groups = [(gates, sinks, list(readers[target]))]
+    if not partial or sinks <= changed_set:
+        return groups
+    moved = []
+    kept = []
+    for reader in readers[target]:
+        reader_gates, reader_sinks = behind([reader])
+        (moved if reader_sinks and reader_sinks <= changed_set else kept).append(reader)
+    if not moved or not kept:
+        return groups
+    moved_gates, moved_sinks = behind(moved)
+    kept_gates, kept_sinks = behind(kept)
+    if moved_gates & kept_gates or moved_sinks & kept_sinks:
+        return groups
+    groups.append((moved_gates, moved_sinks, moved))
+    return groups
+
+
+def fit_target(old, old_value, new, new_value, library, compiled, target, gates, sinks, position, new_by_value,
+               cost_of, level_of, pool):
+    """the cheapest net, or pool composition, that gives the sinks behind target their new inputs"""
+    fits = []
+    for forced in (0, MASK):
+        value = {target: forced}
         for cell in sorted(gates, key=position.get):
-            steps = [distance[net] for net in old.inputs[cell].values() if net in distance]
-            for net in old.outputs[cell].values():
-                distance[net] = 1 + max(steps)
-        sink_nets = {old.inputs[cell][pin] if cell != "-" else pin for cell, pin in sinks}
-        spare = min(level_of("old", net) - distance[net] for net in sink_nets)
+            master = old.cells[cell][0]
+            for pin, net in old.outputs[cell].items():
+                code, names, _ = compiled[library[master]["functions"][pin]]
+                scope = {"MASK": MASK}
+                for name in names:
+                    source = old.inputs[cell][name]
+                    scope[name] = value.get(source, old_value[source])
+                value[net] = eval(code, scope) & MASK
+        fit = MASK
+        for cell, pin in sinks:
+            net = old.inputs[cell][pin] if cell != "-" else pin
+            wanted = new_value[new_pin_net(new, cell, pin)] if new_pin_net(new, cell, pin) else old_value[net]
+            fit &= ~(value.get(net, old_value[net]) ^ wanted) & MASK
+        fits.append(fit)
+    if fits[0] | fits[1] != MASK:
+        return None
+    must_one = fits[1] & ~fits[0] & MASK
+    must_zero = fits[0] & ~fits[1] & MASK
+    care = must_one | must_zero
+    outputs = {net for cell in gates for net in old.outputs[cell].values()} | {target}
 
-        best = None
-        for source, values in new_by_value:
-            for value, nets in values.items():
-                if (value ^ must_one) & care:
+    # the latest level at which the new function can arrive without deepening any sink
+    distance = {target: 0}
+    for cell in sorted(gates, key=position.get):
+        steps = [distance[net] for net in old.inputs[cell].values() if net in distance]
+        for net in old.outputs[cell].values():
+            distance[net] = 1 + max(steps)
+    sink_nets = {old.inputs[cell][pin] if cell != "-" else pin for cell, pin in sinks}
+    spare = min(level_of("old", net) - distance[net] for net in sink_nets)
+
+    best = None
+    for source, values in new_by_value:
+        for value, nets in values.items():
+            if (value ^ must_one) & care:
+                continue
+            for net in nets:
+                cost = cost_of(source, net, outputs)
+                if cost is None:
                     continue
-                for net in nets:
-                    cost = cost_of(source, net, outputs)
-                    if cost is None:
+                deeper = max(0, level_of(source, net) - spare)
+                if best is None or (deeper, cost) < (best[3], best[2]):
+                    best = (source, net, cost, deeper)
+    if pool is not None:
+        composed = compose(old_value[target], must_one, must_zero, pool, outputs, cost_of, spare)
+        if composed is not None and (best is None or composed[2] < best[2]):
+            best = composed
+    return best
+
+
+def compose(target_value, must_one, must_zero, pool, forbidden, cost_of, spare):
+    """The target's old function joined by an AND or an OR gate to a net of the pool, or to two of them
+    joined in turn by an AND or an OR gate, where that gives the needed values. The pool holds old and new
+    nets with their values, each also inverted at the cost of an inverter."""
+    options = []
+    for form in ("and", "or"):
+        if form == "and":
+            if must_one & ~target_value & MASK:
+                continue
+            ones, zeros = must_one, must_zero & target_value
+        else:
+            if must_zero & target_value:
+                continue
+            ones, zeros = must_one & ~target_value & MASK, must_zero
+        usable = [entry for entry in pool if entry["source"] == "new" or entry["net"] not in forbidden]
+        for entry in usable:
+            if entry["value"] & zeros == 0 and entry["value"] & ones == ones:
+                options.append((entry["level"] + 1, entry["cost"] + 1, form, None, [entry]))
+        low = [entry for entry in usable if entry["value"] & zeros == 0]
+        high = [entry for entry in usable if entry["value"] & ones == ones]
+        for join, group, test in (("or", low, lambda a, b: (a | b) & ones == ones),
+                                  ("and", high, lambda a, b: (a & b) & zeros == 0)):
+            if len(group) > 3000:
+                continue
+            for index, first in enumerate(group):
+                for second in group[index + 1:]:
+                    if first["net"] == second["net"]:
                         continue
-                    deeper = max(0, level_of(source, net) - spare)
-                    if best is None or (deeper, cost) < (best[3], best[2]):
-                        best = (source, net, cost, deeper)
-        if best is not None:
-            found.append((target, sinks, gates, best))
-    return found, readers
+                    if test(first["value"], second["value"]):
+                        options.append((max(first["level"], second["level"]) + 2,
+                                        first["cost"] + second["cost"] + 2, form, join, [first, second]))
+    for level, cost, form, join, parts in sorted(options, key=lambda option: (option[0], option[1])):
+        if all(part["source"] == "old" or cost_of("new", part["net"], forbidden) is not None for part in parts):
+            return ("compose", (form, join, parts), cost, max(0, level - spare))
+    return None
 
 
 def sinks(netlist, gates):
@@ -617,6 +704,9 @@ def main():
     parser.add_argument("--inserted", action="append", default=[],
                         help="output ports that layout rewires, such as the scan outputs (wildcards allowed)")
     parser.add_argument("--limit", type=int, default=0, help="fail above this many added cells")
+    parser.add_argument("--compose", action="store_true",
+                        help="let a changed net serve only the readers behind changed pins, and build its new "
+                             "function from its old one and one or two other nets")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -801,19 +891,78 @@ def main():
     def level_of(source, net):
         return old_level.get(net, 0) if source == "old" else new_level.get(net, 0)
 
+    # the pool for compositions: old nets that unmatched new gates read, and cheap unmatched new nets, each
+    # also inverted
+    pool = None
+    if args.compose:
+        pool = []
+        seen_values = set()
+        entries = []
+        for name in added:
+            for net in new.inputs[name].values():
+                if net in match:
+                    entries.append(("old", match[net], old_value[match[net]], 0, old_level.get(match[net], 0)))
+            for net in new.outputs[name].values():
+                cost = cost_of("new", net, set())
+                if cost is not None and cost <= 2:
+                    entries.append(("new", net, new_value[net], cost, new_level.get(net, 0)))
+        for source, net, value, cost, level in sorted(entries, key=lambda entry: (entry[3], entry[4])):
+            for inverted in (False, True):
+                shown = value ^ MASK if inverted else value
+                if shown in seen_values:
+                    continue
+                seen_values.add(shown)
+                pool.append({"source": source, "net": net, "value": shown, "inverted": inverted,
+                             "cost": cost + inverted, "level": level + inverted})
+
+    composed = {}
+
+    def compose_cells(target, form, join, parts):
+        """added gates for a composition, with the net that carries it"""
+        index = len(composed)
+        base = f"rect{index}"
+
+        def add_gate(name, master, pins):
+            output = f"{name}_Y"
+            new.cells[name] = (master, dict(pins, Y=output))
+            new.inputs[name] = dict(pins)
+            new.outputs[name] = {"Y": output}
+            new.driver[output] = (name, "Y")
+            terms = {pin: term_of(net) if not isinstance(net, tuple) else prover.old_term(net[1])
+                     for pin, net in pins.items()}
+            term[output] = prover.define(f"{name}/Y", master, "Y", terms)
+            added.append(name)
+            added_set.add(name)
+            return output
+
+        refs = []
+        for number, part in enumerate(parts):
+            ref = ("old", part["net"]) if part["source"] == "old" else part["net"]
+            if part["inverted"]:
+                ref = add_gate(f"{base}_not{number}", COMPOSE_CELLS["not"], {"A": ref})
+            refs.append(ref)
+        if join is not None:
+            refs = [add_gate(f"{base}_{join}", COMPOSE_CELLS[join], {"A": refs[0], "B": refs[1]})]
+        net = add_gate(f"{base}_{form}", COMPOSE_CELLS[form], {"A": ("old", target), "B": refs[0]})
+        composed[net] = base
+        return net
+
     retargets = []
     if changed:
         found, old_readers = rectify(old, old_order, old_value, new, new_value, library, compiled, changed,
-                                     new_by_value, cost_of, level_of)
+                                     new_by_value, cost_of, level_of, pool)
         found.sort(key=lambda item: (-len(item[1] & set(changed)), item[3][3], item[3][2]))
         taken_sinks = set()
         taken_gates = set()
-        for target, target_sinks, gates, (source, net, cost, deeper) in found:
+        for target, target_sinks, gates, (source, net, cost, deeper), moved in found:
             covered = target_sinks & set(changed)
             if target_sinks & taken_sinks or gates & taken_gates or target in taken_gates:
                 continue
             if cost >= sum(1 for _ in covered) * 2 and cost > 4:
                 continue
+            if source == "compose":
+                form, join, parts = net
+                source, net = "new", compose_cells(target, form, join, parts)
             replacement = prover.old_term(net) if source == "old" else term_of(net)
             wanted = {sink: term_of(new_pin_net(new, *sink)) if new_pin_net(new, *sink) else
                       prover.old_term(old.inputs[sink[0]][sink[1]]) for sink in target_sinks}
@@ -822,10 +971,10 @@ def main():
                 continue
             taken_sinks |= target_sinks
             taken_gates |= gates | {target}
-            retargets.append((target, source, net, cost, covered, deeper))
+            retargets.append((target, source, net, cost, covered, deeper, moved))
         rewires = [(cell, pin, net) for cell, pin, net in rewires if (cell, pin) not in taken_sinks]
-        for target, source, net, cost, covered, deeper in retargets:
-            for cell, pin in old_readers[target]:
+        for target, source, net, cost, covered, deeper, moved in retargets:
+            for cell, pin in moved:
                 rewires.append((cell, pin, ("old", net) if source == "old" else net))
     checks = prover.checks
     prover.close()
@@ -944,8 +1093,10 @@ def main():
     if args.netlist:
         write_patched(args.netlist, old, new, added, added_registers, new_name, rewires, net_ref)
 
-    for target, source, net, cost, covered, deeper in retargets:
-        print(f"eco: net {target} takes the function of {source} net {net} for {len(covered)} changed pins, "
+    for target, source, net, cost, covered, deeper, moved in retargets:
+        readers = "" if len(moved) == len(old_readers[target]) else f" at {len(moved)} of its readers"
+        built = f"composition {composed[net]}" if net in composed else f"{source} net {net}"
+        print(f"eco: net {target}{readers} takes the function of {built} for {len(covered)} changed pins, "
               f"{cost} gates, {deeper} levels deeper")
     print(f"eco: {len(added)} gates and {len(added_registers)} registers added, {len(reuse)} dead gates reused, "
           f"{len(rewires)} pins rewired, {len(dead)} old gates left without loads; "
