@@ -221,6 +221,7 @@ foreach inst [$block getInsts] {
 
 set added {}
 set added_masters [dict create]
+set start_at [dict create]
 set flops {}
 set flop_clock [dict create]
 set touched {}
@@ -280,6 +281,10 @@ foreach line $patch {
     dead {
       incr dead
     }
+    place {
+      lassign $words - name x y
+      dict set start_at $name [list $x $y]
+    }
     default {
       error "cannot read the patch line: $line"
     }
@@ -287,9 +292,16 @@ foreach line $patch {
 }
 
 # Each added cell starts at the centre of the placed cells that it connects to, in the order of the patch,
-# which has every cell after those that drive it.
+# which has every cell after those that drive it. A spare cell connects to nothing placed, so the patch gives
+# its start.
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $added {
+  if {[dict exists $start_at [$inst getName]]} {
+    lassign [dict get $start_at [$inst getName]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    continue
+  }
   set sum_x 0
   set sum_y 0
   set count 0
