@@ -68,22 +68,34 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the three revisions and the 1 GHz grade: layout folder and sign-off configuration
-REVISIONS := base eco1 eco2 1g
+# the three revisions, the 1 GHz grade, the mask revision with its spare cells and the metal-only third change:
+# layout folder and sign-off configuration
+REVISIONS := base eco1 eco2 1g spare eco3
 LAYOUT_base := $(PD_DIR)
 LAYOUT_eco1 := $(BUILD)/eco1/pd
 LAYOUT_eco2 := $(BUILD)/eco2/pd
 LAYOUT_1g := $(GRADE_PD)
+LAYOUT_spare := $(SPARE_PD)
+LAYOUT_eco3 := $(ECO3_PD)
 SIGNOFF_CONFIG_base := $(CONFIG)
 SIGNOFF_CONFIG_eco1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_eco2 := signoff/$(TOP)_eco2.toml
 SIGNOFF_CONFIG_1g := $(GRADE_CONFIG)
+SIGNOFF_CONFIG_spare := signoff/$(TOP)_spare.toml
+SIGNOFF_CONFIG_eco3 := signoff/$(TOP)_eco3.toml
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
 # The grade's clock report reads its own constraints, its floorplan is its own, and its supply pins are
 # compared with ECO 2's.
 SIGNOFF_CHECKS_1g := $(SIGNOFF_CHECKS) supply-pins
 OWN_CHECK_VARS_1g := CLOCK_SDC=$(GRADE_SDC) PD_DIR=$(GRADE_PD)
+# The spare level and ECO 3 keep ECO 2's supply pins, and their spares are checked: on the spare level none
+# may be in use, on ECO 3 exactly those of its mapping, at the spare level's places.
+SIGNOFF_CHECKS_spare := $(SIGNOFF_CHECKS) supply-pins spare-cells
+SIGNOFF_CHECKS_eco3 := $(SIGNOFF_CHECKS) supply-pins spare-cells
+OWN_CHECK_VARS_spare := SUPPLY_LAYOUT=$(SPARE_PD)/final.def SPARE_CHECK_DEF=$(SPARE_PD)/final.def
+OWN_CHECK_VARS_eco3 := SUPPLY_LAYOUT=$(ECO3_PD)/final.def SPARE_CHECK_DEF=$(ECO3_PD)/final.def \
+  SPARE_CHECK_REFERENCE=$(SPARE_PD)/final.def SPARE_CHECK_USED=$(ECO3_DIR)/spares_used.txt
 
 # The project's own checks on a revision's routed layout, each revision in a checks folder of its own.
 define revision_targets
@@ -110,14 +122,16 @@ endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
-# Every level from a clean checkout to GDS, the engineering-change revisions and the 1 GHz grade included, the
-# released DEFs against release 1.2, the test change of new flops on the base, the hand-off views read back in
+# Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level
+# and the metal-only change included, the released DEFs against release 1.3, the test change of new flops on the base, the hand-off views read back in
 # OpenSTA, then the whole sign-off of each level, one at a time, with its figures written to the runs table,
 # and the project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco1 eco2 || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory spare || failed="$$failed spare"; \
+	$(MAKE) --no-print-directory eco3 || failed="$$failed eco3"; \
 	$(MAKE) --no-print-directory released-defs || failed="$$failed released-defs"; \
 	$(MAKE) --no-print-directory 1g || failed="$$failed 1g"; \
 	$(MAKE) --no-print-directory eco-scan-case || failed="$$failed eco-scan-case"; \
@@ -129,6 +143,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory released-defs-fails || failed="$$failed released-defs-fails"; \
 	$(MAKE) --no-print-directory supply-pins-fails || failed="$$failed supply-pins-fails"; \
+	$(MAKE) --no-print-directory spare-cells-fails || failed="$$failed spare-cells-fails"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

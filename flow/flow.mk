@@ -135,14 +135,16 @@ gds: $(PD_DIR)/final.gds $(PD_DIR)/final.png
 
 # hand-off views of each revision, from its own routed database
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco1 eco2 1g
+HANDOFF_REVISIONS := base eco1 eco2 1g spare eco3
 HANDOFF_LAYOUT_base := $(PD_DIR)
 HANDOFF_LAYOUT_eco1 := $(BUILD)/eco1/pd
 HANDOFF_LAYOUT_eco2 := $(BUILD)/eco2/pd
 HANDOFF_LAYOUT_1g := $(GRADE_PD)
+HANDOFF_LAYOUT_spare := $(BUILD)/spare/pd
+HANDOFF_LAYOUT_eco3 := $(BUILD)/eco3/pd
 # each revision's constraints by mode; the grade has its own
-$(foreach revision,base eco1 eco2,$(eval HANDOFF_SDC_$(revision)_func := $(PD_SDC)))
-$(foreach revision,base eco1 eco2,$(eval HANDOFF_SDC_$(revision)_shift := $(PD_SHIFT_SDC)))
+$(foreach revision,base eco1 eco2 spare eco3,$(eval HANDOFF_SDC_$(revision)_func := $(PD_SDC)))
+$(foreach revision,base eco1 eco2 spare eco3,$(eval HANDOFF_SDC_$(revision)_shift := $(PD_SHIFT_SDC)))
 HANDOFF_SDC_1g_func := $(GRADE_SDC)
 HANDOFF_SDC_1g_shift := $(GRADE_SHIFT_SDC)
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc \

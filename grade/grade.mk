@@ -83,24 +83,25 @@ supply-pins-fails:
 	grep -q '^FAIL VDD: 1 shapes of the reference are missing and 1 are new' $(SUPPLY_BAD)/check.txt
 	@echo "supply-pins-fails: the moved strap was found"
 
-# The released revisions stay as released: their final DEFs must be those of release 1.2 (run 16).
+# The released levels stay as released: their final DEFs must be those of release 1.3 (run 19).
+RELEASED_LEVELS := base eco1 eco2 1g
 RELEASED_DEF_base := 4009f295192ba6848ae4d92b82705f397028c0cb123de3beaac0bee0e0ae501d
 RELEASED_DEF_eco1 := c9fd4b57f0be858b9c0763e687e3ebaf64ed4a914be2c659853af63d51634bab
 RELEASED_DEF_eco2 := 52e9aefb270426410b37dcd6bfe1b1d1cb4f15ecadb594521aafc9350dce6835
+RELEASED_DEF_1g := 69656ecd88716e3e7bfe3588c48744b6cb3b9a5c14354677804a05a951f92e94
 RELEASED_LAYOUT_base ?= $(PD_DIR)/final.def
 RELEASED_LAYOUT_eco1 ?= $(BUILD)/eco1/pd/final.def
 RELEASED_LAYOUT_eco2 ?= $(BUILD)/eco2/pd/final.def
+RELEASED_LAYOUT_1g ?= $(GRADE_PD)/final.def
 
 released-defs:
 	@failed=0; \
-	for revision in base eco1 eco2; do \
-	  case $$revision in base) layout=$(RELEASED_LAYOUT_base); sum=$(RELEASED_DEF_base);; \
-	    eco1) layout=$(RELEASED_LAYOUT_eco1); sum=$(RELEASED_DEF_eco1);; eco2) layout=$(RELEASED_LAYOUT_eco2); sum=$(RELEASED_DEF_eco2);; esac; \
-	  if [ ! -s $$layout ]; then echo "FAIL $$revision: $$layout is missing"; failed=1; continue; fi; \
-	  built=$$(sha256sum < $$layout | cut -d' ' -f1); \
-	  if [ "$$built" = "$$sum" ]; then echo "released-defs: $$revision equals release 1.2 ($$(echo $$sum | cut -c1-8))"; \
-	  else echo "FAIL $$revision: $$layout has SHA-256 $$(echo $$built | cut -c1-8), release 1.2 has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
-	done; \
+	$(foreach level,$(RELEASED_LEVELS),layout=$(RELEASED_LAYOUT_$(level)); sum=$(RELEASED_DEF_$(level)); \
+	  if [ ! -s $$layout ]; then echo "FAIL $(level): $$layout is missing"; failed=1; \
+	  else built=$$(sha256sum < $$layout | cut -d' ' -f1); \
+	    if [ "$$built" = "$$sum" ]; then echo "released-defs: $(level) equals release 1.3 ($$(echo $$sum | cut -c1-8))"; \
+	    else echo "FAIL $(level): $$layout has SHA-256 $$(echo $$built | cut -c1-8), release 1.3 has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
+	  fi; ) \
 	test $$failed -eq 0
 
 # The same check must fail when ECO 1's DEF has one coordinate changed.
