@@ -281,3 +281,64 @@ the plan. Runs 17 and 18 are layout runs, described in the run records.
      - The scaled macro powers were rounded down (2.22 and 1.33 mW).
      - Rounded up to 2.23 and 1.34 mW.
      - sign-off ``ir``
+
+Spare cells and the metal-only change
+=====================================
+
+The plan of the spare cells and the third engineering change in metal only
+(*velella-rp specification*, section Spare cells) was reviewed against the
+released project and the sign-off's rules for frozen layouts before the pool
+was placed, and its findings were fixed in the plan. The timer stage's
+saturation at 15, its bypass to a following CNP and the change's need for no
+flop were checked and held. Run 20 is the development layout run of both
+levels, and a clean run will follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 40 30 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - serious
+     - The draft pool had about 100 spare scan flops with their clock pins
+       tied and on no chain. The floorplan and scan check fails on every scan
+       flop that no chain lists, the scan shift check stops before its
+       simulation, and the third level's frozen clock tree would never allow
+       such a flop to be connected to a clock leaf.
+     - Each spare flop joins an existing clock leaf and the nearest chain of
+       its clock by the ECO stage's rule for new flops, with D tied. The spare
+       level's frozen clock tree excepts the spare flops by name, with the
+       reason.
+     - the scan shift of every chain with the 18 spare flops
+       (``scan-final``) and the floorplan and scan check
+       (``check-floorplan``) on the spare level's layout, and the spare
+       level's frozen clock tree (sign-off ``frozen``), which excepts the
+       spare flops by name, run 20
+   * - SP-2
+     - serious
+     - The footprint of an ECO (at most 200 cells added and 400 moved) is
+       counted from the frozen design. The draft placed about 1,100 spares
+       and ties on ECO 2's routed layout after netlist freeze, and the third
+       level counted none of them only because it started from the spare
+       layout.
+     - The pool and the third change are one engineering change, held to
+       200 cells added, ties and hold buffers included, and 400 moved,
+       counted from ECO 2 as goals of the spare level. The third level adds
+       nothing.
+     - the spare level's goals of at most 200 added and 400 moved from ECO 2,
+       and ECO 3's goals of 0 added and 0 moved (sign-off ``goals``), run 20
+   * - SP-3
+     - minor
+     - The grade was defined by the function of the delivered revision. A
+       flow with timer stage 0, ``rc`` 1000 and ``rt`` 1200 takes a CNP. The
+       mask revision with the third change keeps ``rt`` at 1200, and the
+       grade sets it to 1000.
+     - The grade keeps ECO 2's function (release 1.3), and the documents say
+       that the third change reaches it only as a new layout.
+     - ``make released-defs`` (the grade's DEF equals release 1.3's), and
+       *velella-rp specification*, section 1 GHz speed grade, and
+       *velella-rp interface*, section Rate arithmetic

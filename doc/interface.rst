@@ -361,6 +361,20 @@ With the first engineering change the cut rounds to nearest::
 
     rc'      = max(p.rate_min, floor((c.rc * (131072 - c.alpha) + 65536) / 131072))
 
+With the third engineering change the target rate takes the current rate only
+when a timer step has raised the rate since the last cut, and otherwise keeps
+its value::
+
+    rt'      = (c.tstage != 0) ? c.rc : c.rt
+
+The CNP's other fields are written as above. Only a timer step raises
+``tstage``, and it saturates at 15, so once raised it stays above 0 until the
+next CNP clears it. Repeated CNPs with no timer step between them therefore
+recover toward the rate before the first cut. A flow with ``tstage`` = 0,
+``rc`` = 1000 and ``rt`` = 1200 that takes a CNP keeps ``rt`` at 1200 under
+this rule. Only ECO 3 applies it. The base, ECO 1, ECO 2, the spare level and
+the 1 GHz grade keep rt' = c.rc and set ``rt`` to 1000 in that case.
+
 A timer event on a valid way::
 
     alpha'    = c.cnp_seen ? c.alpha : c.alpha - (c.alpha >> k)
@@ -588,6 +602,18 @@ Where requests meet
    * - A timer event and a request on one context
      - Applied one after the other, neither update lost. The order between
        them is free.
+   * - A CNP and a timer event on one context
+     - Applied one after the other, and the order between them is free. With
+       the third engineering change the target rate depends on the order. A
+       timer step applied before the CNP leaves ``tstage`` at least 1, so the
+       CNP sets rt' = rc. When the timer event comes second, the CNP sees the
+       old ``tstage`` and clears it with ``phase``, so any step that the
+       timer event then makes starts from ``tstage`` = 0.
+   * - A CNP and a request with a byte step on one context
+     - Applied one after the other, and the order between them is free. A
+       byte step changes ``bstage`` and ``bytes`` and never ``tstage``, so
+       under the third engineering change the CNP's target rule depends on
+       ``tstage`` alone and sees the same value in either order.
    * - A timer event on a way that an install replaces
      - Applied to the flow that holds the way when the timer event is issued.
    * - A context written back for longer than 2^20 us

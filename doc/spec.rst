@@ -338,7 +338,8 @@ The rate cut is a 19 by 16 bit multiply, because rc(131072 - alpha) equals
 rc·2^17 - rc·alpha. The refill is a 19 by 20 bit multiply of the current rate
 (Mb/s, which is bits per microsecond) by the elapsed microseconds. Both are
 split over X1 and X2. The first engineering change makes the cut round to
-nearest, which adds 65536 before the final shift in X2.
+nearest, which adds 65536 before the final shift in X2. The third keeps the
+target rate at a CNP while the timer stage is 0.
 
 Sweeper
 =======
@@ -698,15 +699,23 @@ failing test, named in its commit.
 Engineering changes
 ===================
 
-After netlist freeze two changes arrive as ECOs on the routed database. Macros,
-pins and the clock tree stay frozen, and each ECO adds at most 200 cells and
-moves at most 400. New flops join existing clock leaves and scan chains.
+After netlist freeze three changes arrive as ECOs on the routed database.
+Macros, pins and the clock tree stay frozen, and each ECO adds at most 200
+cells and moves at most 400. New flops join existing clock leaves and scan
+chains.
 
 1. Rate-cut rounding. The cut rounds to nearest instead of truncating (see
    *velella-rp interface*, section Rate arithmetic). The change lands on the
    rate cut's last multiply stage in X2, the lane's tightest path.
 2. CNP precedence. A CNP waiting in a lane's arbiter goes ahead of a scheduler
    request that is stalled on a bank conflict.
+3. Target rate at a CNP. At a CNP the target rate takes the current rate only
+   if the timer stage is not 0, that is, if a timer step has raised the rate
+   since the last cut. Otherwise the target rate keeps its value, so repeated
+   CNPs with no timer step between them recover toward the rate before the
+   first cut (see *velella-rp interface*, section Rate arithmetic). The
+   change comes after the base layers of the mask revision are fixed, so it
+   is made in metal only on the spare level (section Spare cells).
 
 The base layout keeps at least 60 ps of setup slack at the slow corner on the
 rate cut's last stage and on the arbiter's grant, and keeps the placement
@@ -717,11 +726,18 @@ fits in the 60 ps reserve. The slack reached is in the run records.
 1 GHz speed grade
 =================
 
-The grade ``velella_rp_1g`` is the delivered revision, with both engineering
-changes, laid out anew for a core clock of 1 GHz. It drops into the place of
+The grade ``velella_rp_1g`` is ECO 2, with the first two engineering changes,
+laid out anew for a core clock of 1 GHz. It drops into the place of
 ECO 2: the function, the cycles of every port, the outline, the signal and
 supply pins, the corners and every other target stay as above, and only the
 period of ``clk`` changes. The 900 MHz revisions stay as released.
+
+The grade keeps ECO 2's function, as released in release 1.3, and does not
+carry the third engineering change. ECO 3, made in metal on the mask
+revision, and the grade therefore differ in the target rate at a CNP that
+finds the timer stage at 0 (see
+*velella-rp interface*, section Rate arithmetic). The third change can reach
+the grade only as a new layout of it.
 
 Clocks and budgets
 ------------------
@@ -824,3 +840,202 @@ endpoints were all paths from ``sch*_req_valid`` into the request queues,
 the worst 25.7 ps short, most of them through the valid's fan-out into the
 enables of the 48-bit head and skid entries. The queues behave exactly as
 before at their ports. The 900 MHz revisions keep their RTL.
+
+Spare cells
+===========
+
+The mask revision, ``velella_rp_spare``, is ECO 2's routed database with a
+pool of spare cells placed in its fill. Chip integration takes this level to
+masks. Its function, pins, outline and supply grid equal ECO 2's, and every
+cell of ECO 2 keeps its place, because only fill gives way to the spares. A
+change that comes once the base layers are fixed is made in metal only, by
+connecting spares. The third engineering change, ``velella_rp_eco3``, is made
+in this way on the spare level's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 40 18
+
+   * - Level
+     - Starts from
+     - Held equal to its start
+     - Cells added, moved
+   * - ``velella_rp_spare``
+     - ECO 2's routed database
+     - Placement, pins, pin order, outline, and the clock tree with the spare
+       flops excepted
+     - at most 200, 400
+   * - ``velella_rp_eco3``
+     - the spare level's routed database
+     - Base layers, pins, pin order, outline, clock tree
+     - 0, 0
+
+Groups
+------
+
+The pool has 18 groups of ten cells, 180 cells in all. Every spare is LVT, so
+that a path built from spares does not rely on a threshold swap, which a
+metal-only change cannot make. A group contains the following cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1``
+     - 1
+     - Drives every gate input of the group and the flop's D
+   * - ``INVx2``
+     - 1
+     - Inverter, or a repeater on a long wire
+   * - ``BUFx4``
+     - 1
+     - Buffer on a long wire
+   * - ``NAND2x1``
+     - 2
+     - NAND, or an inverter with both inputs joined
+   * - ``NOR2x1``
+     - 2
+     - NOR, or an inverter with both inputs joined
+   * - ``AO22x1``
+     - 1
+     - AND with the B pair left on the tie net, OR with the two pins of each
+       pair joined, or AND-OR
+   * - ``XOR2x1``
+     - 1
+     - XOR
+   * - ``SDFHx1``
+     - 1
+     - Scan flop on an existing clock leaf and scan chain
+
+A spare of group NN is named ``spare_gNN_`` followed by its role (for example
+``spare_g01_ao22`` or ``spare_g01_nand2_0``), and the group's tie net is
+``spare_gNN_tie``.
+
+Places
+------
+
+Each lane has nine groups. They stand densest at X2, where the first and third
+changes land, at the arbiter, where the second lands, and at the operand
+select, where the wires around the bank pairs set timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Anchor
+     - Groups per lane
+     - Centre taken from
+   * - X2 stage
+     - 3
+     - The cells that the third change's gate patch connects to
+   * - Operand select
+     - 2
+     - The X1 operand registers
+   * - Arbiter
+     - 2
+     - The arbiter's registers
+   * - Request queue
+     - 1
+     - The scheduler request queue's registers
+   * - Miss queue
+     - 1
+     - The miss queue's registers
+
+The core is divided into tiles of 8 um. Each group takes the tile nearest to
+its anchor, counted in tiles, that meets all of these rules:
+
+- its fill adds up to at least three group widths, and one run of fill is at
+  least two flop widths long,
+- it lies outside the top tenth of tiles by routed use of M2 to M4, measured
+  on ECO 2's routed layout, and
+- at least one tile lies between it and every other group.
+
+Of two tiles equally near, the one with more fill is taken. Each cell of the
+group then takes the nearest run of fill to the centre of the tile's fill. The
+congested tiles are left out because a change in metal only needs free tracks
+at the spares that it uses.
+
+Ties and the spare flop
+-----------------------
+
+In each group the tie cell drives every gate input and the flop's D, and the
+gate outputs are left unconnected. No input floats, and an unused gate never
+switches.
+
+The spare flop is a scan flop on ``clk`` like every other. It is clocked from
+the leaf of the nearest flop on ``clk`` and joins the shortest scan chain of
+``clk`` within 40 um, by the rule that the engineering-change stage applies to
+every new flop (*velella-rp engineering changes*, section New flops). Hold
+buffers are added at its scan links where they are short of hold. The ``clk``
+chains therefore hold 18 flops more than ECO 2's, still within one flop of
+each other, and chain 15 is unchanged. Test patterns for the mask revision
+are made from its chain list, not from ECO 2's.
+
+Each spare flop adds a sink to an existing leaf, so the spare level's frozen
+clock tree excepts the spare flops by name. A spare flop keeps its leaf and
+chain when a later change uses it, and that change then needs no change to the
+clock tree.
+
+Using a spare
+-------------
+
+A change in metal only moves a spare's inputs from the tie net to the change's
+nets and gives its output loads. No cell is added, moved, removed or resized,
+and the fill stays as it is. The group nearest to the cells that a function
+connects to, with the gates in stock, is used. Each gate serves the uses
+listed in section Groups.
+
+Timing is met by the choice of group, the spare buffers and inverters and the
+routing alone, since no cell can be sized, swapped to another threshold
+voltage or added. Every target of this specification applies to both levels
+at 900 MHz, at SS and FF, in both modes, as it does to ECO 2.
+
+Footprint
+---------
+
+The pool and the third change together are one engineering change, counted
+from ECO 2's routed layout against the 200 cells added and 400 moved of
+section Engineering changes. The pool adds 180 cells, tie cells included, and
+moves none, which leaves 20 cells for the hold buffers at the spare flops' scan
+links. The third change adds and moves nothing. The spare level's sign-off
+holds its goals at 200 added and 400 moved from ECO 2, and that of ECO 3 at 0
+added and 0 moved from the spare level.
+
+Third engineering change in metal
+---------------------------------
+
+In the RTL the third change qualifies the CNP's write of ``rt`` in X2 with a
+four-bit OR of the context's timer stage and adds no flop. The timer stage
+saturates at 15 and never wraps to 0, and a byte step raises only the byte
+stage, so the OR is 0 only when no timer step has come since the last CNP.
+
+The gate patch is found on ECO 2's netlist. In each lane the select net of
+``rt`` keeps its other readers, and its two readers that lead only to the 19
+bits of ``rt`` move to a new net::
+
+    select AND (kind OR NOT (timer stage = 0))
+
+Here kind is the inverted low bit of the event kind, which is 1 for a request
+or a timer event and 0 for a CNP. In ECO 2's cells this is an AND4 of the timer
+stage's inverted register outputs, an inverter, an OR2 and an AND2, so the
+patch has four gates a lane, eight in all, and rewires four pins. On the pool
+each lane uses five spares of one X2 group, ten in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Spares
+     - Function
+   * - Two ``NAND2x1`` and a ``NOR2x1``
+     - Timer stage = 0, from the inverted register outputs
+   * - ``INVx2``
+     - Timer stage not 0
+   * - ``AO22x1`` as AND-OR
+     - (select AND kind) OR (select AND timer stage not 0), which drives the
+       two rewired pins
+
+The nets of the used spares and of the rewired pins are routed again.
