@@ -95,3 +95,4 @@ $(ECO3_DIR)/slack_on_eco2.tsv: $(BUILD)/eco2/pd/final.odb $(BUILD)/eco2/pd/final
 eco3-slack: $(ECO3_DIR)/slack_on_eco2.tsv
 
 .PHONY: eco3-slack
+include eco/spare_check.mk

@@ -3,7 +3,8 @@
 
 Groups stand around each lane's X2 stage, operand select and arbiter, and one each at the request queue and
 the miss queue. Each group takes the nearest tile of the standard-cell area that has room in its fill, lies
-outside the most congested tenth of the routed tiles, and keeps a tile clear of the other groups.
+outside the most congested tenth of the routed tiles and clear of the placement regions, and keeps a tile
+clear of the other groups.
 """
 
 import argparse
@@ -13,6 +14,10 @@ import sys
 from collections import defaultdict
 
 TILE_UM = 8.0
+
+# Cells of a region's group alone may stand in it, and legalization would push a spare out of it, so a group's
+# tile keeps this far from every region.
+REGION_MARGIN_UM = 3.0
 
 # cells of one group, in the order of the patch: the tie cell drives every gate input and the flop's D
 GROUP = [
@@ -65,6 +70,7 @@ def read_def(path):
     units = None
     die = None
     rows = []
+    regions = []
     cells = {}
     wire = defaultdict(float)
     section = None
@@ -85,11 +91,16 @@ def read_def(path):
                 elif words[0] == "ROW":
                     rows.append((float(words[3]) / units, float(words[4]) / units, words[5],
                                  int(words[7]), float(words[11]) / units))
-                elif words[0] in ("COMPONENTS", "NETS"):
+                elif words[0] in ("COMPONENTS", "NETS", "REGIONS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
+                continue
+            if section == "REGIONS":
+                if words[0] == "-":
+                    box = [float(value) / units for value in re.findall(r"-?\d+", line.split(None, 2)[2])[:4]]
+                    regions.append((words[1], box))
                 continue
             if section == "COMPONENTS":
                 if words[0] == "-":
@@ -116,7 +127,7 @@ def read_def(path):
                     last = (x, y)
     if units is None or die is None or not rows or not cells:
         raise SystemExit(f"spare_pool: {path} lacks units, die, rows or components")
-    return die, rows, cells, wire
+    return die, rows, regions, cells, wire
 
 
 def add_segment(wire, layer, start, end):
@@ -142,7 +153,7 @@ def main():
     args = parser.parse_args()
 
     widths = read_widths(args.lef)
-    die, rows, cells, wire = read_def(args.def_file)
+    die, rows, regions, cells, wire = read_def(args.def_file)
 
     # fill and congestion by tile
     fill_width = defaultdict(float)
@@ -180,9 +191,14 @@ def main():
     group_width = sum(widths[master] for _, master, _, _ in GROUP)
     flop_width = widths[GROUP[-1][1]]
 
+    def clear_of_regions(tile):
+        low_x, low_y = tile[0] * TILE_UM - REGION_MARGIN_UM, tile[1] * TILE_UM - REGION_MARGIN_UM
+        high_x, high_y = low_x + TILE_UM + 2 * REGION_MARGIN_UM, low_y + TILE_UM + 2 * REGION_MARGIN_UM
+        return all(high_x <= box[0] or low_x >= box[2] or high_y <= box[1] or low_y >= box[3] for _, box in regions)
+
     def usable(tile):
         return (tile in use and use[tile] < bound and fill_width[tile] >= 3 * group_width
-                and longest_run[tile] >= 2 * flop_width)
+                and longest_run[tile] >= 2 * flop_width and clear_of_regions(tile))
 
     # anchors: centre of each unit's registers, and for X2 the pins of the pending change where it has any
     change_cells = set()
@@ -252,7 +268,8 @@ def main():
     with open(args.table, "w") as out:
         out.write("\n".join(table) + "\n")
     print(f"spare_pool: {len(groups)} groups of {len(GROUP)} cells, {len(groups) * len(GROUP)} cells; "
-          f"tiles of {TILE_UM:.0f} um above {bound:.2f} routing use (the top {args.congested:.0%}) are left out")
+          f"tiles of {TILE_UM:.0f} um above {bound:.2f} routing use (the top {args.congested:.0%}) and within "
+          f"{REGION_MARGIN_UM:.0f} um of the {len(regions)} regions are left out")
 
 
 if __name__ == "__main__":
