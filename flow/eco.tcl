@@ -411,16 +411,15 @@ proc legalize_alone {insts} {
 
 legalize_alone $added
 
-# New flops join the clock leaf of the nearest flop on their clock. In the scan chains each goes behind a
-# register of the shortest chain of its clock within 40 um, so that the chains stay within a flop of each
-# other. Where that register ends its chain the new flop goes ahead of it instead, because the chain must keep
-# ending on a register that reset clears, so that scan_out is known after reset.
+# New flops join the clock leaf of the nearest flop on their clock. In the scan chains each goes behind the
+# nearest register of a shortest chain of its clock, so that the chains stay within a flop of each other
+# however many flops a change adds. Where that register ends its chain the new flop goes ahead of it instead,
+# because the chain must keep ending on a register that reset clears, so that scan_out is known after reset.
 set file [open $::env(ECO_CHAINS)]
 set chains [split [string trim [read $file]] \n]
 close $file
 set roots [dict create]
 set scan_followers {}
-set chain_radius [expr {40 * $dbu}]
 foreach flop $flops {
   lassign [centre $flop] x y
   set by_distance {}
@@ -462,20 +461,22 @@ foreach flop $flops {
     error "$name is in no scan chain of $::env(ECO_CHAINS)"
   }
   set clock [dict get $chain_clock [dict get $chain_of $name]]
-  set neighbour $nearest
-  set shortest [dict get $chain_length [dict get $chain_of $name]]
-  foreach entry [lsort -integer -index 0 $by_distance] {
-    if {[lindex $entry 0] > $chain_radius} {
-      break
+  set shortest ""
+  dict for {chain length} $chain_length {
+    if {[dict get $chain_clock $chain] eq $clock && ($shortest eq "" || $length < $shortest)} {
+      set shortest $length
     }
+  }
+  set neighbour ""
+  foreach entry [lsort -integer -index 0 $by_distance] {
     set other [string map {\\ {}} [[lindex $entry 1] getName]]
     if {![dict exists $chain_of $other]} {
       continue
     }
     set chain [dict get $chain_of $other]
-    if {[dict get $chain_clock $chain] eq $clock && [dict get $chain_length $chain] < $shortest} {
+    if {[dict get $chain_clock $chain] eq $clock && [dict get $chain_length $chain] == $shortest} {
       set neighbour [lindex $entry 1]
-      set shortest [dict get $chain_length $chain]
+      break
     }
   }
 
