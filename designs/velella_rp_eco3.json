@@ -56,6 +56,7 @@
       "+test=config",
       "+test=hazards",
       "+test=rate",
+      "+test=target",
       "+test=model_cases",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -10,7 +10,7 @@ ECO_PREVIOUS_eco1 := base
 ECO_PREVIOUS_eco2 := eco1
 ECO_START_eco1 := $(PD_DIR)/final
 ECO_START_eco2 := $(BUILD)/eco1/pd/final
-ECO_PATCHES_eco3 := $(ECO_PATCHES_eco2) eco/eco3_target.patch
+ECO_PATCHES_eco3 := $(ECO_PATCHES_eco2) eco/eco3_target.patch eco/eco3_bench.patch
 ECO_PREVIOUS_eco3 := eco2
 ECO_START_eco3 := $(BUILD)/eco2/pd/final
 ECO_METAL_eco3 := 1
@@ -23,6 +23,8 @@ ECO_CASE_eco1 := +test=rate
 ECO_CASE_MISS_eco1 := rounded cut
 ECO_CASE_eco2 := +test=hazards
 ECO_CASE_MISS_eco2 := did not go ahead
+ECO_CASE_eco3 := +test=target
+ECO_CASE_MISS_eco3 := target rate at the CNP
 
 ECO_CELL_LIMIT := 200
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
