@@ -53,9 +53,10 @@ docs:
 	@echo "documents build"
 
 # Every landing runs these, in this order: the bench on the RTL, synthesis, the flow through placement with its
-# equivalence, early sign-off and floorplan checks, and the known bad inputs of the project's own checks.
+# equivalence, early sign-off and floorplan checks, the known bad inputs of the project's own checks, the 1 GHz
+# grade's bench and placement, and ECO 3's bench with its new case failing on ECO 2's RTL.
 CI_STEPS := docs rtl-lint signoff-ci synth equiv place equiv-place early-place check-floorplan check-floorplan-fails \
-            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g
+            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g eco3-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -74,7 +74,7 @@ $(BUILD)/$(1)/bench/passed: $(BUILD)/$(1)/sources.done tools/bench.sh
 	touch $$@
 
 # The new directed case must fail on the RTL before the change, with the revision's testbench.
-$(BUILD)/$(1)/before/failed: $(BUILD)/$(1)/sources.done tools/bench.sh
+$(BUILD)/$(1)/before/failed: $(BUILD)/$(1)/sources.done $(if $(filter-out base,$(ECO_PREVIOUS_$(1))),$(BUILD)/$(ECO_PREVIOUS_$(1))/sources.done) tools/bench.sh
 	rm -rf $(BUILD)/$(1)/before
 	mkdir -p $(BUILD)/$(1)/before
 	cp -r $(BUILD)/$(1)/tb $(BUILD)/$(1)/before/
