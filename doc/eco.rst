@@ -2,15 +2,19 @@
 velella-rp engineering changes
 ==============================
 
-Two functional changes are made after netlist freeze, each as an ECO on a routed
-database. ECO 1 rounds the rate cut to nearest. ECO 2 carries ECO 1 and lets a
-waiting CNP go ahead of a scheduler request that is held on a bank conflict.
+Three functional changes are made after netlist freeze, each as an ECO on a
+routed database. ECO 1 rounds the rate cut to nearest. ECO 2 carries ECO 1 and
+lets a waiting CNP go ahead of a scheduler request that is held on a bank
+conflict. ECO 3 carries both and keeps the target rate at a CNP unless a timer
+step has raised the rate since the last cut. It is made in metal only, on the
+mask revision's spare cells (*velella-rp specification*, section Spare cells).
 The base RTL and scripts are not edited. Each change is a patch in ``eco/``
-that make applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco1`` or
-``build/eco2``, and the layout change is made by ``flow/eco.tcl`` on the routed
-database before it. The limits, the frozen parts of the layout and the budget
-of 200 added and 400 moved cells are those of *velella-rp specification*,
-section Engineering changes.
+that make applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco1``,
+``build/eco2`` or ``build/eco3``. The layout changes of ECO 1 and ECO 2 are made
+by ``flow/eco.tcl`` on the routed database before them, which also places the
+spare pool, and that of ECO 3 by ``flow/eco_metal.tcl``. The limits, the frozen
+parts of the layout and the budget of 200 added and 400 moved cells are those
+of *velella-rp specification*, section Engineering changes.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +32,19 @@ section Engineering changes.
      - those of ECO 1, ``eco2_cnp_precedence``, ``eco2_bench``
      - the routed database of ECO 1
      - ``signoff/velella_rp_eco2.toml``
+   * - Spare level
+     - those of ECO 2 (the function is ECO 2's)
+     - the routed database of ECO 2
+     - ``signoff/velella_rp_spare.toml``
+   * - ECO 3
+     - those of ECO 2, ``eco3_target``, ``eco3_bench``
+     - the spare level's routed database, in metal only
+     - ``signoff/velella_rp_eco3.toml``
 
-Both configurations hold the layout to the base's routed database, so the cell
-counts of ECO 2 include those of ECO 1.
+The configurations of ECO 1 and ECO 2 hold the layout to the base's routed
+database, so the cell counts of ECO 2 include those of ECO 1. The spare level
+is held to ECO 2's routed database and ECO 3 to the spare level's, so the pool
+and the third change are counted together from ECO 2 as one change.
 
 Rate-cut rounding (ECO 1)
 =========================
@@ -198,11 +212,14 @@ New flops
 
 A new flop is clocked from the leaf of the nearest flop whose clock comes from
 the same port or clock gate, and it takes that flop's scan enable. In the scan
-chains it goes behind the register of the shortest chain of its clock within
-40 um, and where that register ends its chain, the new flop goes ahead of it
-instead. Every chain therefore still ends on a register that reset clears, so
+chains it goes behind the nearest register of a shortest chain of its clock,
+and where that register ends its chain, the new flop goes ahead of it instead.
+Every chain therefore still ends on a register that reset clears, so
 ``scan_out`` is known after reset, and the ``clk`` chains stay within a flop of
-each other. The chain list is rewritten with the layout, and the scan shift
+each other however many flops a change adds. Up to run 19 the flop went to the
+shortest chain of its clock within 40 um, which left the chains 888 to 890
+flops long once the 18 spare flops of the spare level had joined them (run
+20). The chain list is rewritten with the layout, and the scan shift
 simulation reads it.
 
 Hold is then mended where the change can make it short: at the data and scan
@@ -555,3 +572,148 @@ Before the change the pop's worst path started at ``sch0_req_valid`` and had
 pop any slack: with every resized cell of that layout set back to its base
 threshold voltage, the pop falls from +0.7 ps to -58.8 ps by the project's own
 extraction.
+
+Target rate at a CNP (ECO 3)
+============================
+
+At a CNP the target rate takes the current rate only if the context's timer
+stage is not 0, that is, if a timer step has raised the rate since the last cut.
+Otherwise it keeps its value, so that repeated CNPs with no timer step between
+them recover toward the rate before the first cut. The rule is given bit exact
+in *velella-rp interface*, section Rate arithmetic. In the RTL the CNP's write
+of ``rt`` in X2 is qualified by a four-bit OR of the context's timer stage, so
+no flop is added. The 1 GHz grade keeps ECO 2's function.
+
+The change arrives after the mask revision's base layers are fixed, so it is
+made in metal only, from the spare cells of the spare level
+(*velella-rp specification*, section Spare cells). No cell is added, moved,
+removed or resized, and the fill stays as it is.
+
+Verification of ECO 3
+---------------------
+
+``eco3_bench`` sets the reference model's CNP to the new rule and adds the run
+``+test=target``, which checks the whole written-back context in both lanes
+after each of these cases: two CNPs with no timer step between them, back to
+back and apart, a CNP at timer stage 0 (rc 1000, rt 1200, where the target
+stays 1200), a CNP after a byte step alone, CNPs at timer stages 1, 2, 4, 8
+and 15, CNPs after timer steps, the stage saturated at 15 included, and a
+stream of CNPs with timer events issued three cycles before and after them,
+so that the same-flow bypass carries the context in both orders. The rate run
+of ECO 1 checks the target after six cuts with no timer step, which is now 40
+where it was 30.
+
+``make eco3-bench`` runs all 12 bench runs, which pass, and then the target run
+on ECO 2's RTL, which fails in both lanes (``two CNPs back to back without a
+timer step: target rate at the CNP is 60000, expected 80000``). CI runs it. On
+the RTL with the bench patches, coverage is 99.9% of lines and 98.9% of
+branches, and 29 of 30 mutants and 19 of 20 in control logic are caught, the
+same two survivors as ECO 2's (run 20). No mutant of the draw lands in the
+changed lines, so 13 mutants were made there by hand (each stage bit held at 0,
+the test inverted, the condition held at 0 and at 1, among others), and the
+target run catches all of them.
+
+Gate patch
+----------
+
+The search of section Layout change found, on ECO 2's routed netlist, a patch
+of 81 gates and 191 rewired pins: the select that writes ``x2_target`` into the
+19 ``rt`` bits of each lane also writes ``rc``, so no old net could take the new
+function for the ``rt`` bits alone, and the search rebuilt the new netlist's
+select from the grant and refill logic up. With composition allowed
+(``--compose``, used for ECO 3 only), the search may give a changed net a new
+net for only those of its readers that lead to changed registers alone, and
+may build that net's function from its old one and one or two nets of either
+netlist. The select's buffer and inverter in front of the ``rt`` bits then read
+a new net, and its readers for ``rc`` keep the old one. ECO 1's and ECO 2's
+patches are the same with the option as without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Gate, each lane
+     - Function
+     - Reads
+   * - Timer stage is 0
+     - AND4
+     - the inverted outputs of the four ``tstage`` bits of ``x2_context``
+   * - Timer stage is not 0
+     - INV
+     - the AND4
+   * - Not a CNP, or a timer step since the cut
+     - OR2
+     - the inverted output of the event kind's bit 46 in ``x2_event``, the INV
+   * - New select of the ``rt`` bits
+     - AND2
+     - the old select, the OR2
+
+That is 8 gates and 4 rewired pins for both lanes, and the patched netlist is
+proved equal to ECO 3's RTL. On ECO 2's routed layout the 4 rewired pins reach
+38 registers, the 19 ``rt`` bits of each lane's W register, whose worst slack
+was +128.9 ps of setup at the slow corner and +18.7 ps of hold at the fast
+corner (``make eco3-slack``, run 20). Those figures set where the spare groups
+of X2 stand: 60 ps or more of setup leave room for a few gates and some tens of
+um of wire, so the groups go to the nearest uncongested tiles of the cells that
+the patch connects to, and hold needs no buffer.
+
+Mapping onto spares
+-------------------
+
+``scripts/spare_map.py`` writes each new net of the patch as one expression of
+old nets and builds it from the pool's types. The AND of the select with
+(not a CNP, or not stage 0) becomes one AO22, ``select * kind + select *
+not_zero``, and stage 0 becomes two NAND2 and a NOR2, inverted by the INV. The
+five gates of a lane go to the group that has them in stock and lies nearest,
+on average, to the nine cells that they connect to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - Lane
+     - Group
+     - Spares used
+     - Mean distance to the connected cells
+   * - 0
+     - ``spare_g00``
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``inv``, ``ao22``
+     - 11.4 um
+   * - 1
+     - ``spare_g09``
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``inv``, ``ao22``
+     - 15.1 um
+
+``flow/eco_metal.tcl`` moves the spares' inputs from their tie nets to the
+patch's nets, gives their outputs new nets, moves the four readers to the
+AO22s, takes out the wires of every net whose pins changed and routes them
+again: 24 nets, with the two tie nets that lost loads. The log's footprint is
+10 spares used, 0 cells added, 0 moved, 0 removed and 0 resized, and the
+detailed route ends with no violation. The layout's netlist is proved equal to
+ECO 3's RTL (``build/eco3/metal_proved``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - The 38 registers behind the change, run 20
+     - Spare level
+     - ECO 3, global route
+     - ECO 3, extracted
+   * - Worst setup slack, slow corner
+     - +128.8 ps
+     - +41.9 ps
+     - +69.6 ps
+   * - Worst setup slack of lane 0
+     - +141.8 ps
+     - 
+     - +77.8 ps
+   * - Worst hold slack, fast corner
+     - +18.7 ps
+     - +20.8 ps
+     - +18.7 ps
+
+The change's paths now start at the ``tstage`` registers and pass four spares
+and their wires, about 60 ps more than the old select's paths, and the design's
+worst setup path is still ECO 2's, in the rate cut (+50.1 ps at sign-off). No
+spare buffer or inverter was needed for timing.

@@ -33,7 +33,7 @@ $(SPARE_PD)/final.png: $(SPARE_PD)/final.def flow/image.tcl flow/mark_image.py
 
 spare-plan: $(SPARE_DIR)/plan.txt
 spare-layout: $(SPARE_PD)/final.odb $(SPARE_PD)/final.gds $(SPARE_PD)/final.png
-spare: spare-layout
+spare: eco3-slack spare-layout
 
 .PHONY: spare-plan spare-layout spare
 
