@@ -8,7 +8,8 @@ CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 $(SPARE_DIR)/plan.txt $(SPARE_DIR)/spares.tsv &: $(SPARE_START).def $(BUILD)/eco3/patch.txt scripts/spare_pool.py
 	@mkdir -p $(SPARE_DIR)
 	python3 scripts/spare_pool.py --def $(SPARE_START).def $(addprefix --lef ,$(CELL_LEFS)) \
-	  --change $(BUILD)/eco3/patch.txt --plan $(SPARE_DIR)/plan.txt --table $(SPARE_DIR)/spares.tsv \
+	  --change $(BUILD)/eco3/patch.txt --chains $(dir $(SPARE_START))scan_chains.tsv \
+	  --plan $(SPARE_DIR)/plan.txt --table $(SPARE_DIR)/spares.tsv \
 	  > $(SPARE_DIR)/plan.log || { cat $(SPARE_DIR)/plan.log; exit 1; }
 	cat $(SPARE_DIR)/plan.log
 

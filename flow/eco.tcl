@@ -222,6 +222,7 @@ foreach inst [$block getInsts] {
 set added {}
 set added_masters [dict create]
 set start_at [dict create]
+set chain_hint [dict create]
 set flops {}
 set flop_clock [dict create]
 set touched {}
@@ -284,6 +285,10 @@ foreach line $patch {
     place {
       lassign $words - name x y
       dict set start_at $name [list $x $y]
+    }
+    chain {
+      lassign $words - name chain
+      dict set chain_hint $name $chain
     }
     default {
       error "cannot read the patch line: $line"
@@ -411,15 +416,18 @@ proc legalize_alone {insts} {
 
 legalize_alone $added
 
-# New flops join the clock leaf of the nearest flop on their clock. In the scan chains each goes behind the
-# nearest register of a shortest chain of its clock, so that the chains stay within a flop of each other
-# however many flops a change adds. Where that register ends its chain the new flop goes ahead of it instead,
-# because the chain must keep ending on a register that reset clears, so that scan_out is known after reset.
+# New flops join the clock leaf of the nearest flop on their clock. In the scan chains each goes behind a
+# register of the shortest chain of its clock within 40 um, so that the chains stay within a flop of each
+# other. A patch that adds many flops names each one's chain instead, chosen for all of them together, and the
+# flop goes behind the nearest register of that chain. Where that register ends its chain the new flop goes
+# ahead of it instead, because the chain must keep ending on a register that reset clears, so that scan_out is
+# known after reset.
 set file [open $::env(ECO_CHAINS)]
 set chains [split [string trim [read $file]] \n]
 close $file
 set roots [dict create]
 set scan_followers {}
+set chain_radius [expr {40 * $dbu}]
 foreach flop $flops {
   lassign [centre $flop] x y
   set by_distance {}
@@ -461,22 +469,34 @@ foreach flop $flops {
     error "$name is in no scan chain of $::env(ECO_CHAINS)"
   }
   set clock [dict get $chain_clock [dict get $chain_of $name]]
-  set shortest ""
-  dict for {chain length} $chain_length {
-    if {[dict get $chain_clock $chain] eq $clock && ($shortest eq "" || $length < $shortest)} {
-      set shortest $length
+  set neighbour $nearest
+  set shortest [dict get $chain_length [dict get $chain_of $name]]
+  if {[dict exists $chain_hint [$flop getName]]} {
+    set wanted [dict get $chain_hint [$flop getName]]
+    set neighbour ""
+    foreach entry [lsort -integer -index 0 $by_distance] {
+      set other [string map {\\ {}} [[lindex $entry 1] getName]]
+      if {[dict exists $chain_of $other] && [dict get $chain_of $other] eq $wanted} {
+        set neighbour [lindex $entry 1]
+        break
+      }
+    }
+    if {$neighbour eq "" || [dict get $chain_clock $wanted] ne $clock} {
+      error "[$flop getName] is to join chain $wanted, which holds no flop of its clock"
     }
   }
-  set neighbour ""
   foreach entry [lsort -integer -index 0 $by_distance] {
+    if {[lindex $entry 0] > $chain_radius || [dict exists $chain_hint [$flop getName]]} {
+      break
+    }
     set other [string map {\\ {}} [[lindex $entry 1] getName]]
     if {![dict exists $chain_of $other]} {
       continue
     }
     set chain [dict get $chain_of $other]
-    if {[dict get $chain_clock $chain] eq $clock && [dict get $chain_length $chain] == $shortest} {
+    if {[dict get $chain_clock $chain] eq $clock && [dict get $chain_length $chain] < $shortest} {
       set neighbour [lindex $entry 1]
-      break
+      set shortest [dict get $chain_length $chain]
     }
   }
 

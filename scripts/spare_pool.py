@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--change", help="gate patch of a pending change, whose pins draw the X2 groups")
+    parser.add_argument("--chains", required=True, help="scan chain list of the layout")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--congested", type=float, default=0.10)
@@ -242,6 +243,8 @@ def main():
             taken.append(tile)
             groups.append((lane, kind, tile, centre, size))
 
+    chain_of = assign_chains(args.chains, cells, groups, fill_moment, fill_width)
+
     plan = []
     table = ["group\tname\tmaster\tanchor\tlane\tx_um\ty_um"]
     for index, (lane, kind, tile, centre, size) in enumerate(groups):
@@ -259,6 +262,7 @@ def main():
                 plan.append(f"input {name} {pin} new - - {tie_net}")
             if role == "flop":
                 plan.append(f"input {name} CLK old - clk clk")
+                plan.append(f"chain {name} {chain_of[index]}")
             table.append(f"{index}\t{name}\t{master}\t{kind}\t{lane}\t{x:.3f}\t{y:.3f}")
         print(f"spare_pool: group {index:02d} at ({x:.1f}, {y:.1f}) um for the {kind} of lane {lane}, "
               f"{math.dist((x, y), centre):.1f} um from the centre of {size} registers, "
@@ -270,6 +274,100 @@ def main():
     print(f"spare_pool: {len(groups)} groups of {len(GROUP)} cells, {len(groups) * len(GROUP)} cells; "
           f"tiles of {TILE_UM:.0f} um above {bound:.2f} routing use (the top {args.congested:.0%}) and within "
           f"{REGION_MARGIN_UM:.0f} um of the {len(regions)} regions are left out")
+
+
+def assign_chains(path, cells, groups, fill_moment, fill_width):
+    """The spare flops' chains, chosen together: every clk chain ends within one flop of the others, and the
+    scan wires to the nearest register of each flop's chain are as short as they can be in sum."""
+    rows = [row.split("\t") for row in open(path).read().strip().split("\n")[1:]]
+    points = defaultdict(list)
+    length = defaultdict(int)
+    for chain, position, clock, name, *rest in rows:
+        if clock != "clk":
+            continue
+        if name not in cells:
+            raise SystemExit(f"spare_pool: {name} of {path} is not in the layout")
+        points[chain].append(cells[name][1:])
+        length[chain] += 1
+    if not points:
+        raise SystemExit(f"spare_pool: {path} lists no chain of clk")
+    total = sum(length.values()) + len(groups)
+    low = total // len(length)
+
+    # one slot for each flop that a chain may take; a slot that the chain needs to reach the shortest length
+    # is cheaper by far than any wire, so the assignment fills all of them
+    slots = []
+    for chain in sorted(length, key=int):
+        if length[chain] > low + 1:
+            raise SystemExit(f"spare_pool: chain {chain} already holds {length[chain]} flops")
+        for number in range(low + 1 - length[chain]):
+            slots.append((chain, length[chain] + number < low))
+    needed = sum(1 for _, must in slots if must)
+    if needed > len(groups) or len(slots) < len(groups):
+        raise SystemExit(f"spare_pool: {len(groups)} spare flops cannot balance {len(length)} chains")
+    bonus = 1e6
+    cost = []
+    for index, (lane, kind, tile, centre, size) in enumerate(groups):
+        x = fill_moment[tile][0] / fill_width[tile]
+        y = fill_moment[tile][1] / fill_width[tile]
+        nearest = {chain: min(abs(px - x) + abs(py - y) for px, py in points[chain]) for chain in points}
+        cost.append([nearest[chain] - (bonus if must else 0) for chain, must in slots])
+    choice = hungarian(cost)
+    chain_of = [slots[column][0] for column in choice]
+    for index, chain in enumerate(chain_of):
+        length[chain] += 1
+    print(f"spare_pool: spare flops join clk chains of {min(length.values())} to {max(length.values())} flops, "
+          f"{max(cost[row][column] + (bonus if slots[column][1] else 0) for row, column in enumerate(choice)):.1f} um "
+          f"at most from the nearest register of their chain")
+    return chain_of
+
+
+def hungarian(cost):
+    """column of each row in a least-cost assignment of rows to distinct columns, rows at most columns"""
+    rows, columns = len(cost), len(cost[0])
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    match = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        match[0] = row
+        column0 = 0
+        least = [math.inf] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column0] = True
+            row0 = match[column0]
+            delta = math.inf
+            column1 = 0
+            for column in range(1, columns + 1):
+                if not used[column]:
+                    current = cost[row0 - 1][column - 1] - u[row0] - v[column]
+                    if current < least[column]:
+                        least[column] = current
+                        way[column] = column0
+                    if least[column] < delta:
+                        delta = least[column]
+                        column1 = column
+            for column in range(columns + 1):
+                if used[column]:
+                    u[match[column]] += delta
+                    v[column] -= delta
+                else:
+                    least[column] -= delta
+            column0 = column1
+            if match[column0] == 0:
+                break
+        while True:
+            column1 = way[column0]
+            match[column0] = match[column1]
+            column0 = column1
+            if column0 == 0:
+                break
+    choice = [0] * rows
+    for column in range(1, columns + 1):
+        if match[column]:
+            choice[match[column] - 1] = column - 1
+    return choice
 
 
 if __name__ == "__main__":
