@@ -212,14 +212,16 @@ New flops
 
 A new flop is clocked from the leaf of the nearest flop whose clock comes from
 the same port or clock gate, and it takes that flop's scan enable. In the scan
-chains it goes behind the nearest register of a shortest chain of its clock,
-and where that register ends its chain, the new flop goes ahead of it instead.
-Every chain therefore still ends on a register that reset clears, so
+chains it goes behind the register of the shortest chain of its clock within
+40 um, and where that register ends its chain, the new flop goes ahead of it
+instead. Every chain therefore still ends on a register that reset clears, so
 ``scan_out`` is known after reset, and the ``clk`` chains stay within a flop of
-each other however many flops a change adds. Up to run 19 the flop went to the
-shortest chain of its clock within 40 um, which left the chains 888 to 890
-flops long once the 18 spare flops of the spare level had joined them (run
-20). The chain list is rewritten with the layout, and the scan shift
+each other. A patch that adds many flops at once names each flop's chain, and
+the flop then goes behind the nearest register of that chain. The spare pool
+does so (run 20): taken one by one under the 40 um rule, its 18 flops left the
+chains 888 to 890 flops long, and taken one by one into a shortest chain
+anywhere, three of them went to lane 1's chains, up to 227 um from their
+neighbours, and 14 pins broke the slew limit. The chain list is rewritten with the layout, and the scan shift
 simulation reads it.
 
 Hold is then mended where the change can make it short: at the data and scan

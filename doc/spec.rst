@@ -966,13 +966,16 @@ gate outputs are left unconnected. No input floats, and an unused gate never
 switches.
 
 The spare flop is a scan flop on ``clk`` like every other. It is clocked from
-the leaf of the nearest flop on ``clk`` and joins the shortest scan chain of
-``clk`` within 40 um, by the rule that the engineering-change stage applies to
-every new flop (*velella-rp engineering changes*, section New flops). Hold
-buffers are added at its scan links where they are short of hold. The ``clk``
-chains therefore hold 18 flops more than ECO 2's, still within one flop of
-each other, and chain 15 is unchanged. Test patterns for the mask revision
-are made from its chain list, not from ECO 2's.
+the leaf of the nearest flop on ``clk`` and joins a scan chain of ``clk``
+behind the nearest register of that chain, as the engineering-change stage
+places every new flop (*velella-rp engineering changes*, section New flops).
+The 18 chains are chosen together, by a least-cost assignment of flops to
+chains: each ``clk`` chain must end within one flop of the others, and the sum
+of the distances from each flop to the nearest register of its chain is the
+least that allows it. Hold buffers are added at the scan links where they are
+short of hold. The ``clk`` chains then hold 18 flops more than ECO 2's, 888 or
+889 each, and chain 15 is unchanged. Test patterns for the mask revision are
+made from its chain list, not from ECO 2's.
 
 Each spare flop adds a sink to an existing leaf, so the spare level's frozen
 clock tree excepts the spare flops by name. A spare flop keeps its leaf and
