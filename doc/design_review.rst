@@ -288,10 +288,9 @@ Spare cells and the metal-only change
 The plan of the spare cells and the third engineering change in metal only
 (*velella-rp specification*, section Spare cells) was reviewed against the
 released project and the sign-off's rules for frozen layouts before the pool
-was placed, and its findings were fixed in the plan. The timer stage's
-saturation at 15, its bypass to a following CNP and the change's need for no
-flop were checked and held. Run 20 is the development layout run of both
-levels, and a clean run will follow.
+was placed, and its findings were fixed in the plan. Run 20 is the
+development layout run of both levels, and run 21 the clean run that signs
+them off.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +316,7 @@ levels, and a clean run will follow.
        (``scan-final``) and the floorplan and scan check
        (``check-floorplan``) on the spare level's layout, and the spare
        level's frozen clock tree (sign-off ``frozen``), which excepts the
-       spare flops by name, run 20
+       spare flops by name, runs 20 and 21
    * - SP-2
      - serious
      - The footprint of an ECO (at most 200 cells added and 400 moved) is
@@ -330,7 +329,8 @@ levels, and a clean run will follow.
        counted from ECO 2 as goals of the spare level. The third level adds
        nothing.
      - the spare level's goals of at most 200 added and 400 moved from ECO 2,
-       and ECO 3's goals of 0 added and 0 moved (sign-off ``goals``), run 20
+       and ECO 3's goals of 0 added and 0 moved (sign-off ``goals``), runs 20
+       and 21
    * - SP-3
      - minor
      - The grade was defined by the function of the delivered revision. A
