@@ -275,6 +275,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 1 edge (base); 2 edges (grade)
      - 0
      - 22,218 (base); 22,174 (grade)
+   * - 20 spare level and ECO 3 in the development build, spare flops' chains assigned
+     - 8,380
+     - spare level: partial sign-off and own checks pass; ECO 3: layout, proof and partial sign-off
+     - +50.1 (spare level, sign-off); +34.9 (ECO 3, flow)
+     - 0
+     - +3.8 (spare level, sign-off); +4.5 (ECO 3, flow)
+     - not run
+     - 0
+     - not measured
 
 Records
 -------
@@ -298,3 +307,4 @@ Records
 - Run 17: the 1 GHz grade's trial layout, and the request queues' valid taken off their data
 - Run 18: the 1 GHz grade's scheduler registers in their clock window, and its hold buffers by cause
 - Run 19: make signoff of the three revisions and the 1 GHz grade from a clean checkout
+- Run 20: the spare level and the third change in metal only
