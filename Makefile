@@ -133,8 +133,8 @@ signoff:
 	$(MAKE) --no-print-directory eco1 eco2 || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory spare || failed="$$failed spare"; \
 	$(MAKE) --no-print-directory eco3 || failed="$$failed eco3"; \
-	$(MAKE) --no-print-directory released-defs || failed="$$failed released-defs"; \
 	$(MAKE) --no-print-directory 1g || failed="$$failed 1g"; \
+	$(MAKE) --no-print-directory released-defs || failed="$$failed released-defs"; \
 	$(MAKE) --no-print-directory eco-scan-case || failed="$$failed eco-scan-case"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory -j4 handoff-readback || failed="$$failed handoff-readback"; \
