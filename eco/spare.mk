@@ -17,7 +17,7 @@ $(SPARE_PD)/final.odb $(SPARE_PD)/final.def $(SPARE_PD)/final.spef &: $(SPARE_ST
     flow/eco.tcl $(PD_COMMON) $(PD_TIMING)
 	mkdir -p $(SPARE_PD)
 	PD_BUILD=$(SPARE_PD) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) ECO_START=$(SPARE_START).odb \
-	ECO_PATCH=$(SPARE_DIR)/plan.txt ECO_PREFIX=pool_ ECO_CHAINS=$(dir $(SPARE_START))scan_chains.tsv TMPDIR=/tmp \
+	ECO_PATCH=$(SPARE_DIR)/plan.txt ECO_PREFIX=pool_ ECO_CHAINS=$(dir $(SPARE_START))scan_chains.tsv ECO_HOLD_MARGIN=10 TMPDIR=/tmp \
 	  $(PNR_RUN) flow/eco.tcl > $(SPARE_PD)/eco.log 2>&1 || { rm -f $(SPARE_PD)/final.odb; tail -n 20 $(SPARE_PD)/eco.log; exit 1; }
 	grep -E '^(eco|worst|tns)|DRT-9910|Number of violations' $(SPARE_PD)/eco.log | tail -n 12 || true
 

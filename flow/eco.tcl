@@ -808,7 +808,9 @@ proc short_endpoints {through to margin} {
   return [dict values $ends]
 }
 
-set hold_margin 5.0
+# A pool of spare flops asks for more, because a flat timing run at the chip reads hold inside a block a few ps
+# worse than the block alone.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
 set hold_pins {}
 foreach flop $flops {
   foreach pin {D SI} {
