@@ -231,7 +231,10 @@ hold slack at the fast corner, in either mode, by the global route's estimate,
 gets a ``BUFx2`` (RVT) at its input, placed in fill like the added cells, and
 the check is repeated for up to six rounds. The 5 ps lie below the start's own
 worst hold slack (+8.0 ps), so a change that adds no flop and no short path
-gets no buffer. The hold buffers count as added cells.
+gets no buffer. The spare pool asks for 10 ps at its flops' links instead,
+because a flat timing run at the chip reads hold inside a block a few ps worse
+than the block alone, and with 5 ps the mask revision kept only +3.8 ps at
+sign-off on such a link (run 20). The hold buffers count as added cells.
 
 Neither revision adds a flop, so the rule was tried on the base of run 09 with
 a test patch of 17 flops, one fed from the last register of each chain and one

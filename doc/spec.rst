@@ -972,8 +972,10 @@ places every new flop (*velella-rp engineering changes*, section New flops).
 The 18 chains are chosen together, by a least-cost assignment of flops to
 chains: each ``clk`` chain must end within one flop of the others, and the sum
 of the distances from each flop to the nearest register of its chain is the
-least that allows it. Hold buffers are added at the scan links where they are
-short of hold. The ``clk`` chains then hold 18 flops more than ECO 2's, 888 or
+least that allows it. Hold buffers are added at the scan links that have less
+than 10 ps of hold by the global route's estimate, twice the margin of an
+ordinary change, because the chip's flat timing reads hold inside the block a
+few ps worse. The ``clk`` chains then hold 18 flops more than ECO 2's, 888 or
 889 each, and chain 15 is unchanged. Test patterns for the mask revision are
 made from its chain list, not from ECO 2's.
 
@@ -1003,7 +1005,7 @@ The pool and the third change together are one engineering change, counted
 from ECO 2's routed layout against the 200 cells added and 400 moved of
 section Engineering changes. The pool adds 180 cells, tie cells included, and
 moves none, which leaves 20 cells for the hold buffers at the spare flops' scan
-links. The third change adds and moves nothing. The spare level's sign-off
+links, of which 14 are used (run 21). The third change adds and moves nothing. The spare level's sign-off
 holds its goals at 200 added and 400 moved from ECO 2, and that of ECO 3 at 0
 added and 0 moved from the spare level.
 

@@ -56,20 +56,23 @@ result as before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Spare level
      - First plan, 40 um rule
      - Regions clear, 40 um rule
      - Regions clear, shortest chain anywhere
      - Regions clear, chains assigned
+     - and hold to 10 ps at the links
    * - Cells added (goal 200)
      - 183 (3 hold buffers)
      - 185 (5)
      - 183 (3)
      - 187 (7)
+     - 194 (14)
    * - Spares beyond 6 um of their centre
      - 23
+     - 0
      - 0
      - 0
      - 0
@@ -78,19 +81,27 @@ result as before.
      - 888 to 890
      - 888 to 889
      - 888 to 889
+     - 888 to 889
    * - Longest scan link to a spare flop
      - 40 um at most
      - 40 um at most
      - 227 um
      - 16.1 um to the nearest register
+     - 16.1 um
    * - Worst setup, hold (flow, both modes)
      - +34.9, +8.8 ps
      - +34.9, +5.2 ps
      - +34.9, +6.6 ps
      - +34.9, +4.5 ps
+     - +34.9, +6.6 ps
 
-The hold slack of the last layout is that of a scan link behind a spare flop, above the stage's 5 ps repair
-margin in the stage's estimate and under it once extracted. Sign-off reads it in run 21.
+With the chains assigned, the partial sign-off of the spare level read +3.8 ps of hold at FF, on the scan link
+from ``spare_g04_flop`` to a miss-queue register, above the stage's 5 ps repair margin by the global route's
+estimate and under it once extracted. ECO 2 keeps +8.0 ps, and a flat timing run at the chip reads hold inside
+a block a few ps worse than the block alone, so the spare stage now mends its flops' links to 10 ps. That took
+7 more hold buffers (194 cells added of the 200 allowed), and the flow's worst hold is then +6.6 ps on a scan
+link between two miss-queue registers, not at a spare flop. A margin of 8 ps gave 13 buffers and the same
+worst path.
 
 Metal-only change
 -----------------
