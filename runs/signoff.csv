@@ -63,3 +63,35 @@ velella_rp_eco2,setup_slack_ns,0.050134
 velella_rp_eco2,synth_cells,47382
 velella_rp_eco2,timed_endpoints,57023
 velella_rp_eco2,wire_length_um,554815
+velella_rp_eco3,bench_flow_events_per_kcycle,333.3
+velella_rp_eco3,bench_lane_events_per_kcycle,949.5
+velella_rp_eco3,bench_response_cycles,9
+velella_rp_eco3,cell_area_um2,9318.37
+velella_rp_eco3,core_area_um2,45916.5
+velella_rp_eco3,die_area_um2,47824.7
+velella_rp_eco3,excepted_endpoints,30
+velella_rp_eco3,exceptions,14
+velella_rp_eco3,hold_slack_ns,0.006384
+velella_rp_eco3,max_delays_ns,7.511
+velella_rp_eco3,period_ns,1.111
+velella_rp_eco3,power_mw,105.781
+velella_rp_eco3,setup_slack_ns,0.05012
+velella_rp_eco3,synth_cells,47573
+velella_rp_eco3,timed_endpoints,57059
+velella_rp_eco3,wire_length_um,555387
+velella_rp_spare,bench_flow_events_per_kcycle,333.3
+velella_rp_spare,bench_lane_events_per_kcycle,949.5
+velella_rp_spare,bench_response_cycles,9
+velella_rp_spare,cell_area_um2,9318.37
+velella_rp_spare,core_area_um2,45916.5
+velella_rp_spare,die_area_um2,47824.7
+velella_rp_spare,excepted_endpoints,30
+velella_rp_spare,exceptions,14
+velella_rp_spare,hold_slack_ns,0.006382
+velella_rp_spare,max_delays_ns,7.511
+velella_rp_spare,period_ns,1.111
+velella_rp_spare,power_mw,105.774
+velella_rp_spare,setup_slack_ns,0.050118
+velella_rp_spare,synth_cells,47382
+velella_rp_spare,timed_endpoints,57059
+velella_rp_spare,wire_length_um,555224
