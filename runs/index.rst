@@ -284,6 +284,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - not run
      - 0
      - not measured
+   * - 21 make signoff of all six levels in a clean clone
+     - 8,380; 8,431 (grade)
+     - sign-off of base, ECO 1, ECO 2, the grade, the spare level and ECO 3, SIGNOFF PASS, then the release runs
+     - +40.5, +42.7, +50.1, +50.1, +50.1; +27.1 (grade, 1.0 ns)
+     - 0
+     - +8.0 (base, ECO 1, ECO 2), +6.4 (spare level, ECO 3); +5.1 (grade)
+     - 1 edge (base); 2 edges (grade)
+     - 0
+     - 22,218 (base); 22,174 (grade)
 
 Records
 -------
@@ -308,3 +317,4 @@ Records
 - Run 18: the 1 GHz grade's scheduler registers in their clock window, and its hold buffers by cause
 - Run 19: make signoff of the three revisions and the 1 GHz grade from a clean checkout
 - Run 20: the spare level and the third change in metal only
+- Run 21: make signoff of all six levels from a clean checkout
