@@ -613,7 +613,7 @@ on ECO 2's RTL, which fails in both lanes (``two CNPs back to back without a
 timer step: target rate at the CNP is 60000, expected 80000``). CI runs it. On
 the RTL with the bench patches, coverage is 99.9% of lines and 98.9% of
 branches, and 29 of 30 mutants and 19 of 20 in control logic are caught, the
-same two survivors as ECO 2's (run 20). No mutant of the draw lands in the
+same two survivors as ECO 2's (runs 20 and 21). No mutant of the draw lands in the
 changed lines, so 13 mutants were made there by hand (each stage bit held at 0,
 the test inverted, the condition held at 0 and at 1, among others), and the
 target run catches all of them.
