@@ -106,5 +106,16 @@ views in OpenSTA gave setup +40.4 ps at SS and hold +6.6 ps at FF in mode ``func
 ECO 3's worst paths are not the change's: its 38 registers keep +69.6 ps of setup and +18.7 ps of hold by the
 stage's extraction, and the worst hold of both levels is the scan link from a spare flop above.
 
+Once the record rows were committed (commit 00547e4), ``make release`` ran the sign-off of each level under
+the release bars on the same layouts, which compare every figure with the record. It passed in 92 minutes::
+
+   SIGNOFF PASS velella_rp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make release passed
+
 Not checked here: the power and the IR drop rest on the typical-only SRAM views, and capture in test mode has
 no sign-off mode, as for the released revisions. ECO 3 was not laid out on the 1 GHz grade.
