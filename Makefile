@@ -28,6 +28,8 @@ include model/model.mk
 include eco/eco.mk
 include grade/grade.mk
 include tools/grade.mk
+include compact/compact.mk
+include tools/compact.mk
 
 # checks that run on every landing
 signoff-ci:

@@ -58,25 +58,48 @@ proc snap_down {value grid} {
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set tapped_gap [expr {$tapped_row_width + 2 * $macro_halo_x + 2 * $grid_x}]
 set lane_width [expr {$core_width / 2}]
-set spare [expr {$lane_width - 4 * $context_width - 2 * $channel_width}]
+set stack_pitch [expr {$context_height + $grid_y}]
+set band_height [expr {$context_height + $stack_pitch}]
 
-# The lanes' inner columns stand a grid step apart at the centre line unless both that gap and the pair gap
-# can hold tapped rows. Flush, their wide obstructions break the spacing rule, and a step lies within both
-# keep-outs, so it holds no row.
-if {$spare >= 2 * $tapped_gap} {
+if {[info exists tag_column] && $tag_column eq "centre"} {
+  # Both lanes' tag columns face each other across a centre channel that holds one tapped row. Each stands a
+  # grid step from its lane's inner data column, back to back, and so do the two pairs of data columns.
   set centre_half_gap [expr {$tapped_gap / 2}]
-} else {
-  set centre_half_gap $grid_x
-}
-set pair_gap [expr {$spare - $centre_half_gap}]
-
-# On a narrow core the channels give up width first, as long as their rows still get taps.
-if {$pair_gap < $tapped_gap} {
-  set pair_gap $tapped_gap
-  set channel_width [expr {($lane_width - 4 * $context_width - $pair_gap) / 2}]
+  set back_gap [expr {2 * $grid_x}]
+  set pair_gap $back_gap
+  set channel_width [expr {($lane_width - 4 * $context_width - $tag_width - $centre_half_gap - 2 * $back_gap) / 2}]
   if {$channel_width < $tapped_gap} {
-    error [format "core is %.2f um wide, too narrow for the context columns" $core_width]
+    error [format "core is %.2f um wide, too narrow for the context and tag columns" $core_width]
   }
+  set column_y [snap_down $south_band_height $grid_y]
+  set tag_x [expr {$lane_width - $centre_half_gap - $tag_width}]
+} else {
+  set spare [expr {$lane_width - 4 * $context_width - 2 * $channel_width}]
+
+  # The lanes' inner columns stand a grid step apart at the centre line unless both that gap and the pair gap
+  # can hold tapped rows. Flush, their wide obstructions break the spacing rule, and a step lies within both
+  # keep-outs, so it holds no row.
+  if {$spare >= 2 * $tapped_gap} {
+    set centre_half_gap [expr {$tapped_gap / 2}]
+  } else {
+    set centre_half_gap $grid_x
+  }
+  set pair_gap [expr {$spare - $centre_half_gap}]
+
+  # On a narrow core the channels give up width first, as long as their rows still get taps.
+  if {$pair_gap < $tapped_gap} {
+    set pair_gap $tapped_gap
+    set channel_width [expr {($lane_width - 4 * $context_width - $pair_gap) / 2}]
+    if {$channel_width < $tapped_gap} {
+      error [format "core is %.2f um wide, too narrow for the context columns" $core_width]
+    }
+  }
+
+  # bands: tags against the north edge, context columns below them
+  set tag_y [snap_down [expr {$core_height - $tag_height - $macro_halo_y - $row_height}] $grid_y]
+  # The two macros of a bank pair stand a grid step apart, because stacked flush the pins next to the seam
+  # can only be reached over the other macro's obstruction.
+  set column_y [snap_down [expr {$tag_y - $tag_band_gap - $context_height - $stack_pitch}] $grid_y]
 }
 set column_x [list 0.0 \
   [expr {$context_width + $channel_width}] \
@@ -84,41 +107,126 @@ set column_x [list 0.0 \
   [expr {3 * $context_width + 2 * $channel_width + $pair_gap}]]
 set column_orient {MY R0 MY R0}
 
-# bands: tags against the north edge, context columns below them
-set tag_y [snap_down [expr {$core_height - $tag_height - $macro_halo_y - $row_height}] $grid_y]
-# The two macros of a bank pair stand a grid step apart, because stacked flush the pins next to the seam
-# can only be reached over the other macro's obstruction.
-set stack_pitch [expr {$context_height + $grid_y}]
-set column_y [snap_down [expr {$tag_y - $tag_band_gap - $context_height - $stack_pitch}] $grid_y]
-set band_height [expr {$context_height + $stack_pitch}]
-
 # Lane 1 is the mirror image of lane 0, with every orientation flipped, so all pins still face a channel.
-proc place_mirrored {inst lane x y orient width} {
-  global core_x core_y core_width grid_x
+proc mirrored_x {lane x width} {
+  global core_width grid_x
   if {$lane == 1} {
     set x [expr {$core_width - $x - $width}]
-    set orient [dict get {R0 MY MY R0} $orient]
   }
-  set x [expr {min([snap_down $x $grid_x], [snap_down [expr {$core_width - $width}] $grid_x])}]
+  return [expr {min([snap_down $x $grid_x], [snap_down [expr {$core_width - $width}] $grid_x])}]
+}
+
+proc place_at {inst x y orient} {
+  global core_x core_y
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
-foreach lane {0 1} {
-  foreach column {0 1 2 3} {
-    foreach level {0 1} {
-      set inst [lindex $context($lane) [expr {2 * $column + $level}]]
-      place_mirrored $inst $lane [lindex $column_x $column] [expr {$column_y + $level * $stack_pitch}] \
-        [lindex $column_orient $column] $context_width
+proc place_mirrored {inst lane x y orient width} {
+  if {$lane == 1} {
+    set orient [dict get {R0 MY MY R0} $orient]
+  }
+  place_at $inst [mirrored_x $lane $x $width] $y $orient
+}
+
+if {[info exists tag_x]} {
+  # An M7 strap that straddles the edge of a macro's grid gets via arrays from both grids closer than the V6
+  # rule allows. Back to back, the columns leave the power grid no offset clear of every edge, so the grid's
+  # offset is given and each column moves outward by grid steps, from the centre, until its edges are clear.
+  proc clear_of_straps {x width} {
+    global macro_halo_x m7_strap_offset
+    foreach edge [list [expr {$x - $macro_halo_x / 2}] [expr {$x + $width + $macro_halo_x / 2}]] {
+      set from_centre [expr {fmod($edge - $m7_strap_offset + 100 * 5.4, 5.4)}]
+      if {$from_centre <= 0.322 || $from_centre >= 5.4 - 0.322} {
+        return 0
+      }
     }
+    return 1
   }
 
-  # tag macros flank the pair gap above the inner columns, pins facing the gap
-  set gap_west [expr {[lindex $column_x 1] + $context_width}]
-  set gap_east [lindex $column_x 2]
-  place_mirrored [lindex $tag($lane) 0] $lane [expr {$gap_west - $tag_width}] $tag_y MY $tag_width
-  place_mirrored [lindex $tag($lane) 1] $lane $gap_east $tag_y R0 $tag_width
+  proc clear_outward {x width step} {
+    for {set count 0} {$count <= 30} {incr count} {
+      set candidate [expr {$x + $count * $step}]
+      if {[clear_of_straps $candidate $width]} {
+        return $candidate
+      }
+    }
+    error [format "no place within 30 steps of %.3f um keeps a macro clear of the M7 straps" $x]
+  }
+
+  # the outer macro's place at most a gap outward of the inner one, on the grid
+  proc outward_of {lane nominal outer_width inner_x inner_width gap} {
+    global grid_x
+    if {$lane == 0} {
+      return [expr {min($nominal, [snap_down [expr {$inner_x - $gap - $outer_width}] $grid_x])}]
+    }
+    return [expr {max($nominal, ceil(($inner_x + $inner_width + $gap) / $grid_x - 1e-6) * $grid_x)}]
+  }
+
+  foreach lane {0 1} {
+    set step [expr {$lane == 0 ? -$grid_x : $grid_x}]
+    # lane 1's tags snap east, so that the centre channel keeps its width
+    set nominal [mirrored_x $lane $tag_x $tag_width]
+    if {$lane == 1} {
+      set nominal [expr {ceil(($core_width - $tag_x - $tag_width) / $grid_x - 1e-6) * $grid_x}]
+    }
+    set macro_x(tag) [clear_outward $nominal $tag_width $step]
+    set tag_at($lane) $macro_x(tag)
+    set macro_x(3) [outward_of $lane [mirrored_x $lane [lindex $column_x 3] $context_width] $context_width $macro_x(tag) $tag_width $back_gap]
+    set macro_x(3) [clear_outward $macro_x(3) $context_width $step]
+    set macro_x(2) [outward_of $lane [mirrored_x $lane [lindex $column_x 2] $context_width] $context_width $macro_x(3) $context_width $tapped_gap]
+    set macro_x(2) [clear_outward $macro_x(2) $context_width $step]
+    set macro_x(1) [outward_of $lane [mirrored_x $lane [lindex $column_x 1] $context_width] $context_width $macro_x(2) $context_width $back_gap]
+    set macro_x(1) [clear_outward $macro_x(1) $context_width $step]
+    set macro_x(0) [mirrored_x $lane 0.0 $context_width]
+    if {![clear_of_straps $macro_x(0) $context_width]} {
+      error "the column at the core edge meets an M7 strap: choose another strap offset"
+    }
+    set outer_channel [expr {abs($macro_x(1) - $macro_x(0)) - $context_width}]
+    if {$outer_channel < $tapped_gap} {
+      error [format "lane %d: the outer channel keeps %.2f um, less than a tapped row" $lane $outer_channel]
+    }
+
+    foreach column {0 1 2 3} {
+      set orient [lindex $column_orient $column]
+      if {$lane == 1} {
+        set orient [dict get {R0 MY MY R0} $orient]
+      }
+      foreach level {0 1} {
+        set inst [lindex $context($lane) [expr {2 * $column + $level}]]
+        place_at $inst $macro_x($column) [expr {$column_y + $level * $stack_pitch}] $orient
+      }
+    }
+
+    # tag macros stacked as the bank pairs are, pins facing the centre channel
+    set orient [expr {$lane == 0 ? "MY" : "R0"}]
+    place_at [lindex $tag($lane) 0] $macro_x(tag) $column_y $orient
+    place_at [lindex $tag($lane) 1] $macro_x(tag) [expr {$column_y + $stack_pitch}] $orient
+    puts [format "macros: lane %d columns at %.3f %.3f %.3f %.3f um, tags at %.3f um" \
+      $lane $macro_x(0) $macro_x(1) $macro_x(2) $macro_x(3) $macro_x(tag)]
+  }
+  set centre_channel [expr {$tag_at(1) - $tag_at(0) - $tag_width}]
+  if {$centre_channel < $tapped_gap} {
+    error [format "the centre channel keeps %.2f um, less than a tapped row" $centre_channel]
+  }
+  puts [format "macros: centre channel %.3f um" $centre_channel]
+} else {
+  foreach lane {0 1} {
+    foreach column {0 1 2 3} {
+      foreach level {0 1} {
+        set inst [lindex $context($lane) [expr {2 * $column + $level}]]
+        place_mirrored $inst $lane [lindex $column_x $column] [expr {$column_y + $level * $stack_pitch}] \
+          [lindex $column_orient $column] $context_width
+      }
+    }
+
+    # tag macros flank the pair gap above the inner columns, pins facing the gap
+    set gap_west [expr {[lindex $column_x 1] + $context_width}]
+    set gap_east [lindex $column_x 2]
+    place_mirrored [lindex $tag($lane) 0] $lane [expr {$gap_west - $tag_width}] $tag_y MY $tag_width
+    place_mirrored [lindex $tag($lane) 1] $lane $gap_east $tag_y R0 $tag_width
+  }
 }
 
 puts [format "macros: columns at %s um, channels %.2f um, pair gap %.2f um, centre gap %.2f um" \
@@ -145,6 +253,10 @@ foreach lane {0 1} {
   }
   set side [expr {sqrt($area / $copy_density)}]
   set spine_x [expr {[lindex $column_x 1] + $context_width + $pair_gap / 2}]
+  if {[info exists tag_x]} {
+    # with no pair gap, the spine is the inner data channel
+    set spine_x [expr {[lindex $column_x 2] + $context_width + $channel_width / 2}]
+  }
   if {$lane == 1} {
     set spine_x [expr {$core_width - $spine_x}]
   }

@@ -102,7 +102,7 @@ foreach lane {0 1} {
     cmu${lane}_req_data* cmu${lane}_fill_valid cmu${lane}_fill_ready cmu${lane}_fill_flow* cmu${lane}_fill_data*]
   set outer [expr {$lane == 0 ? $lane_margin : $die_width - $lane_margin}]
   set inner [expr {$lane == 0 ? $centre_x - $lane_margin : $centre_x + $lane_margin}]
-  place_pin_row $names south $outer $inner $edge_pin_pitch
+  place_pin_row $names south $outer $inner [expr {[info exists south_pin_pitch] ? $south_pin_pitch : $edge_pin_pitch}]
 }
 
 # west: CNP ports beside the north band, test ports beside the south band

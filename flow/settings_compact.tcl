@@ -1,0 +1,27 @@
+# settings of the compact derivative, on top of those of the 900 MHz revisions
+
+# floorplan
+# The slot of the cost-down chip fixes the die at 243.972 x 164.700 um (40,182 um2), so the core is given
+# in whole sites and rows and the utilization follows from the netlist.
+set core_size {239.652 160.38}
+
+# macros
+# A lane's half is 119.83 um wide, too narrow for the tags as a fifth column with a channel of their own. The
+# two lanes' tag columns stand back to back with their inner data columns and face each other across one
+# centre channel that holds a tapped row, and the data channels give up the rest.
+set tag_column centre
+set south_band_height 41.04
+# M7 straps at an offset that keeps them clear of both core-edge columns, in the middle of that window
+set m7_strap_offset 3.696
+
+# pins
+# A lane's 309 context memory pins take 89 um at six M5 tracks, against 118.7 um at the base's eight.
+set south_pin_pitch 0.288
+
+# clock tree
+# Hold is repaired on global routes only, and the SRAM clocks are fed a level up, as on the 1 GHz grade.
+set macro_clock_levels_up 1
+set cts_hold_margin {}
+
+# routing
+set route_hold_margin 8
