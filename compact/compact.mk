@@ -1,10 +1,6 @@
 # The compact derivative: the mask revision's function (the RTL and testbench of ECO 3) synthesized and laid
 # out anew on the smaller outline of the cost-down chip, with its own constraints and settings.
-COMPACT_DIR := $(BUILD)/compact
-COMPACT_PD := $(COMPACT_DIR)/pd
 COMPACT_PATCHES := $(ECO_PATCHES_eco3)
-COMPACT_SDC := constraints/velella_rp_compact/func.sdc
-COMPACT_SHIFT_SDC := constraints/velella_rp_compact/shift.sdc
 COMPACT_SDC_FILES := $(COMPACT_SDC) $(COMPACT_SHIFT_SDC)
 COMPACT_SETTINGS := flow/settings_compact.tcl
 COMPACT_RTL = $(addprefix $(COMPACT_DIR)/,$(RTL_FILES))

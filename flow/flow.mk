@@ -7,6 +7,11 @@ GRADE_DIR := $(BUILD)/1g
 GRADE_PD := $(GRADE_DIR)/pd
 GRADE_SDC := constraints/velella_rp_1g/func.sdc
 GRADE_SHIFT_SDC := constraints/velella_rp_1g/shift.sdc
+# the compact derivative's
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_PD := $(COMPACT_DIR)/pd
+COMPACT_SDC := constraints/velella_rp_compact/func.sdc
+COMPACT_SHIFT_SDC := constraints/velella_rp_compact/shift.sdc
 PD_NETLIST ?= $(SYNTH_NETLIST)
 PD_SDC ?= constraints/func.sdc
 # a grade of the design runs the same stages with a settings file of its own on top
@@ -135,18 +140,21 @@ gds: $(PD_DIR)/final.gds $(PD_DIR)/final.png
 
 # hand-off views of each revision, from its own routed database
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco1 eco2 1g spare eco3
+HANDOFF_REVISIONS := base eco1 eco2 1g spare eco3 compact
 HANDOFF_LAYOUT_base := $(PD_DIR)
 HANDOFF_LAYOUT_eco1 := $(BUILD)/eco1/pd
 HANDOFF_LAYOUT_eco2 := $(BUILD)/eco2/pd
 HANDOFF_LAYOUT_1g := $(GRADE_PD)
 HANDOFF_LAYOUT_spare := $(BUILD)/spare/pd
 HANDOFF_LAYOUT_eco3 := $(BUILD)/eco3/pd
+HANDOFF_LAYOUT_compact := $(COMPACT_PD)
 # each revision's constraints by mode; the grade has its own
 $(foreach revision,base eco1 eco2 spare eco3,$(eval HANDOFF_SDC_$(revision)_func := $(PD_SDC)))
 $(foreach revision,base eco1 eco2 spare eco3,$(eval HANDOFF_SDC_$(revision)_shift := $(PD_SHIFT_SDC)))
 HANDOFF_SDC_1g_func := $(GRADE_SDC)
 HANDOFF_SDC_1g_shift := $(GRADE_SHIFT_SDC)
+HANDOFF_SDC_compact_func := $(COMPACT_SDC)
+HANDOFF_SDC_compact_shift := $(COMPACT_SHIFT_SDC)
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc \
                  $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib
 

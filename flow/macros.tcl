@@ -203,6 +203,7 @@ if {[info exists tag_x]} {
     set orient [expr {$lane == 0 ? "MY" : "R0"}]
     place_at [lindex $tag($lane) 0] $macro_x(tag) $column_y $orient
     place_at [lindex $tag($lane) 1] $macro_x(tag) [expr {$column_y + $stack_pitch}] $orient
+    set inner_channel_centre($lane) [expr {(min($macro_x(2), $macro_x(3)) + $context_width + max($macro_x(2), $macro_x(3))) / 2}]
     puts [format "macros: lane %d columns at %.3f %.3f %.3f %.3f um, tags at %.3f um" \
       $lane $macro_x(0) $macro_x(1) $macro_x(2) $macro_x(3) $macro_x(tag)]
   }
@@ -229,8 +230,10 @@ if {[info exists tag_x]} {
   }
 }
 
-puts [format "macros: columns at %s um, channels %.2f um, pair gap %.2f um, centre gap %.2f um" \
-  [join [lmap x $column_x {format %.2f $x}] " "] $channel_width $pair_gap [expr {2 * $centre_half_gap}]]
+if {![info exists tag_x]} {
+  puts [format "macros: columns at %s um, channels %.2f um, pair gap %.2f um, centre gap %.2f um" \
+    [join [lmap x $column_x {format %.2f $x}] " "] $channel_width $pair_gap [expr {2 * $centre_half_gap}]]
+}
 puts [format "macros: south band %.2f um, middle band %.2f um, north band %.2f um" \
   $column_y $band_height [expr {$core_height - $column_y - $band_height}]]
 
@@ -253,12 +256,12 @@ foreach lane {0 1} {
   }
   set side [expr {sqrt($area / $copy_density)}]
   set spine_x [expr {[lindex $column_x 1] + $context_width + $pair_gap / 2}]
-  if {[info exists tag_x]} {
-    # with no pair gap, the spine is the inner data channel
-    set spine_x [expr {[lindex $column_x 2] + $context_width + $channel_width / 2}]
-  }
   if {$lane == 1} {
     set spine_x [expr {$core_width - $spine_x}]
+  }
+  if {[info exists tag_x]} {
+    # with no pair gap, the spine is the inner data channel
+    set spine_x $inner_channel_centre($lane)
   }
   set spine_y [expr {$column_y + $band_height / 2}]
   set x_low [expr {$core_x + [snap [expr {$spine_x - $side / 2}] $site_width]}]
