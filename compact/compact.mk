@@ -60,3 +60,25 @@ compact-layout: $(COMPACT_PD)/final.gds
 compact: compact-bench compact-equiv compact-layout
 
 .PHONY: compact-sources compact-bench compact-synth compact-equiv compact-place compact-route compact-layout compact
+
+# the derivative's floorplan and scan targets on its placed layout
+check-floorplan-compact:
+	@$(MAKE) --no-print-directory check-floorplan PD_DIR=$(COMPACT_PD) FLOORPLAN_TARGETS=compact
+
+# The same check must fail on a known bad case, for each of its faults: settings that widen the die past the
+# slot and put the south pins at five tracks, a floorplan over the utilization ceiling, and a layout with too
+# large a die, a macro placed FS and two south pins at four tracks.
+COMPACT_BAD_FLOORPLAN := tests/cases/floorplan_compact_bad
+check-floorplan-compact-fails:
+	@output=$$(python3 scripts/check_floorplan.py $(FLOORPLAN_OPTIONS_compact) --settings $(COMPACT_BAD_FLOORPLAN)/settings.tcl \
+	  --floorplan $(COMPACT_BAD_FLOORPLAN)/floorplan.def --placed $(COMPACT_BAD_FLOORPLAN)/layout.def \
+	  --chains $(COMPACT_BAD_FLOORPLAN)/scan_chains.tsv; echo "exit $$?"); \
+	echo "$$output"; \
+	for rule in 'settings: core_size gives a die of' 'settings: south_pin_pitch' 'utilization: 55.92% is over' \
+	            'outline: die area' 'orientation: u_lane0.u_ctx_store.gen_bank\[0\].u_high.u_macro is placed FS' \
+	            'south pitch: cmu0_req_valid and cmu0_req_ready'; do \
+	  echo "$$output" | grep -q "^FAIL $$rule" || { echo "the check missed: $$rule"; exit 1; }; \
+	done; \
+	echo "$$output" | grep -qx 'exit 1'
+
+.PHONY: check-floorplan-compact check-floorplan-compact-fails

@@ -76,11 +76,17 @@ $(PD_DIR)/5_place.png: $(PD_DIR)/5_place.def flow/image.tcl
 FLOORPLAN_PLACED ?= $(PD_DIR)/5_place.def
 FLOORPLAN_CHAINS ?= $(PD_DIR)/scan_chains.tsv
 
+# The released levels hold the specification's targets. The compact derivative holds its own, with its
+# settings read on top of the base's as its layout stages read them.
+FLOORPLAN_TARGETS ?= base
+FLOORPLAN_OPTIONS_base := --settings flow/settings.tcl
+FLOORPLAN_OPTIONS_compact := --settings flow/settings.tcl --settings flow/settings_compact.tcl --targets compact
+
 check-floorplan:
 	$(call need,$(PD_DIR)/1_floorplan.def)
 	$(call need,$(FLOORPLAN_PLACED))
 	$(call need,$(FLOORPLAN_CHAINS))
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PD_DIR)/1_floorplan.def \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_OPTIONS_$(FLOORPLAN_TARGETS)) --floorplan $(PD_DIR)/1_floorplan.def \
 	  --placed $(FLOORPLAN_PLACED) --chains $(FLOORPLAN_CHAINS)
 
 # The same check must fail on a known bad layout, for each of the faults that the case holds.

@@ -23,6 +23,14 @@ SCHEDULER_REACH = 20.0
 CENTRE_REACH = 10.0
 SYNC_FIRST_STAGE = re.compile(r"(reset|sync)\.stage\[0\]")
 
+# The compact derivative's die is fixed at its slot, so its utilization follows from the netlist and is held
+# under a ceiling. 55.5% admits S up to 8,596 um2, the largest S that synthesis has given (8,441 um2) and
+# about twice its spread above it (73 um2), so that an ordinary run passes and a netlist grown past that fails.
+COMPACT_DIE_AREA = 40200.0
+COMPACT_UTILIZATION_CEILING = 0.555
+SOUTH_PIN_PITCH = 0.288
+PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
 PIN_SIDES = [
     (re.compile(r"sch[01]_"), "north"),
     (re.compile(r"cmu[01]_"), "south"),
@@ -40,17 +48,20 @@ def fail(rule, text):
     failures.append(f"FAIL {rule}: {text}")
 
 
-def read_settings(path):
-    """Evaluate the flow's settings in Tcl and return the variables that the targets concern."""
+def read_settings(paths):
+    """Evaluate the flow's settings in Tcl, later files on top, and return the variables that the targets concern."""
     names = ["platform_dir", "tech_lef", "cell_lefs", "macro_lefs", "core_utilization", "core_aspect",
              "min_routing_layer", "max_routing_layer", "min_clock_layer", "macro_halo_x", "macro_halo_y",
-             "tapped_row_width", "scan_chain_count", "scan_core_chains", "scan_west_chains"]
-    script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in names)
+             "tapped_row_width", "scan_chain_count", "scan_core_chains", "scan_west_chains", "core_margin"]
+    optional = ["core_size", "south_pin_pitch"]
+    script = "".join(f"source {{{path}}}\n" for path in paths)
+    script += "".join(f'puts "{name}\\t[set {name}]"\n' for name in names)
+    script += "".join(f'puts "{name}\\t[if {{[info exists {name}]}} {{set {name}}}]"\n' for name in optional)
     env = dict(os.environ)
     env.setdefault("PD_BUILD", ".")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
     if result.returncode != 0:
-        raise SystemExit(f"settings {path} cannot be read: {result.stderr.strip()}")
+        raise SystemExit(f"settings {' '.join(paths)} cannot be read: {result.stderr.strip()}")
     settings = {}
     for line in result.stdout.splitlines():
         name, value = line.split("\t", 1)
@@ -141,11 +152,14 @@ def macro_box(location, size):
     return x, y, x + size[0], y + size[1]
 
 
-def check_settings(settings):
-    if abs(float(settings["core_utilization"]) - UTILIZATION) > 1e-9:
-        fail("settings", f"core_utilization is {settings['core_utilization']}, the target is {UTILIZATION}")
-    if abs(float(settings["core_aspect"]) - ASPECT) > 1e-9:
-        fail("settings", f"core_aspect is {settings['core_aspect']}, the target is {ASPECT}")
+def check_settings(settings, targets):
+    if targets == "compact":
+        check_compact_settings(settings)
+    else:
+        if abs(float(settings["core_utilization"]) - UTILIZATION) > 1e-9:
+            fail("settings", f"core_utilization is {settings['core_utilization']}, the target is {UTILIZATION}")
+        if abs(float(settings["core_aspect"]) - ASPECT) > 1e-9:
+            fail("settings", f"core_aspect is {settings['core_aspect']}, the target is {ASPECT}")
     for name in ("min_routing_layer", "max_routing_layer", "min_clock_layer"):
         layer = settings[name]
         if layer not in LAYERS or LAYERS.index(layer) > LAYERS.index(TOP_LAYER):
@@ -157,10 +171,28 @@ def check_settings(settings):
         fail("settings", "scan chain counts differ from 16 chains, 15 on clk, 8 starting on the west edge")
 
 
-def check_utilization(design, sizes):
+def check_compact_settings(settings):
+    """The derivative's core is given in sites and rows, and its die must fit the slot near 3:2."""
+    if not settings["core_size"]:
+        fail("settings", "core_size is not set, so the core would be sized from the netlist")
+    else:
+        core_width, core_height = (float(value) for value in settings["core_size"].split())
+        margin = float(settings["core_margin"])
+        die_width = core_width + 2 * margin
+        die_height = core_height + 2 * margin
+        if die_width * die_height > COMPACT_DIE_AREA:
+            fail("settings", f"core_size gives a die of {die_width * die_height:.0f} um2, over {COMPACT_DIE_AREA:.0f} um2")
+        if abs(die_width / die_height - ASPECT) > ASPECT_TOLERANCE:
+            fail("settings", f"core_size gives a die aspect of {die_width / die_height:.3f}, not 3:2")
+    if not settings["south_pin_pitch"] or float(settings["south_pin_pitch"]) < SOUTH_PIN_PITCH - 1e-6:
+        fail("settings", f"south_pin_pitch is {settings['south_pin_pitch'] or 'not set'}, under {SOUTH_PIN_PITCH} um")
+
+
+def check_utilization(design, sizes, targets):
     x_low, y_low, x_high, y_high = core_box(design)
     core_area = (x_high - x_low) * (y_high - y_low)
     area = 0.0
+    macro_area = 0.0
     for name, (master, _) in design["components"].items():
         if master.startswith("TAPCELL"):
             continue
@@ -169,19 +201,54 @@ def check_utilization(design, sizes):
             continue
         width, height = sizes[master]
         area += width * height
+        if master in MACRO_COUNTS:
+            macro_area += width * height
     utilization = area / core_area
     print(f"utilization at floorplan {100 * utilization:.2f}% (core {x_high - x_low:.3f} x {y_high - y_low:.3f} um)")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if targets == "compact":
+        print(f"cells at floorplan {area - macro_area:.1f} um2, macros {macro_area:.1f} um2")
+        if utilization > COMPACT_UTILIZATION_CEILING:
+            fail("utilization", f"{100 * utilization:.2f}% is over the ceiling of "
+                                f"{100 * COMPACT_UTILIZATION_CEILING:.1f}%")
+    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail("utilization", f"{100 * utilization:.2f}% is outside {100 * UTILIZATION:.0f} +/- "
                             f"{100 * UTILIZATION_TOLERANCE:.1f}%")
 
 
-def check_outline(design):
+def report_layout_utilization(design, sizes):
+    """Utilization of the placed or routed layout by the same definition, without the physical-only cells."""
+    x_low, y_low, x_high, y_high = core_box(design)
+    area = 0.0
+    macro_area = 0.0
+    left_out = {}
+    for name, (master, _) in design["components"].items():
+        physical = PHYSICAL_ONLY.match(master)
+        if physical:
+            left_out[physical.group(1)] = left_out.get(physical.group(1), 0) + 1
+            continue
+        if master not in sizes:
+            fail("utilization", f"{name} has master {master} with no size")
+            continue
+        width, height = sizes[master]
+        if master in MACRO_COUNTS:
+            macro_area += width * height
+        else:
+            area += width * height
+    utilization = (area + macro_area) / ((x_high - x_low) * (y_high - y_low))
+    counts = ", ".join(f"{count} {prefix}" for prefix, count in sorted(left_out.items())) or "none"
+    print(f"utilization of the layout {100 * utilization:.2f}% (cells {area:.1f} um2, macros {macro_area:.1f} um2, "
+          f"left out {counts})")
+
+
+def check_outline(design, targets):
     x_low, y_low, x_high, y_high = design["die"]
     aspect = (x_high - x_low) / (y_high - y_low)
     core = core_box(design)
     core_aspect = (core[2] - core[0]) / (core[3] - core[1])
     print(f"die {x_high - x_low:.3f} x {y_high - y_low:.3f} um, aspect {aspect:.3f}, core aspect {core_aspect:.3f}")
+    die_area = (x_high - x_low) * (y_high - y_low)
+    if targets == "compact" and die_area > COMPACT_DIE_AREA:
+        fail("outline", f"die area {die_area:.0f} um2 is over {COMPACT_DIE_AREA:.0f} um2")
     for label, value in (("die", aspect), ("core", core_aspect)):
         if abs(value - ASPECT) > ASPECT_TOLERANCE:
             fail("outline", f"{label} aspect {value:.3f} is not 3:2")
@@ -258,9 +325,11 @@ def pin_side(location, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(design):
+def check_pins(design, targets):
     die = design["die"]
     centre = (die[0] + die[2]) / 2
+    if targets == "compact":
+        check_south_pitch(design)
     for name, (layer, location, special) in design["pins"].items():
         if special:
             if layer is not None and LAYERS.index(layer) > LAYERS.index(TOP_LAYER):
@@ -290,6 +359,21 @@ def check_pins(design):
             fail("pin side", f"{name} is not over lane {lane.group(2)}'s half")
         if name in CENTRE_PINS and abs(location[0] - centre) > CENTRE_REACH:
             fail("pin side", f"{name} is {location[0] - centre:.1f} um from the north centre")
+
+
+def check_south_pitch(design):
+    south = sorted((location[0], name) for name, (layer, location, special) in design["pins"].items()
+                   if not special and location is not None and pin_side(location, design["die"]) == "south")
+    closest = None
+    for (x_left, left), (x_right, right) in zip(south, south[1:]):
+        if closest is None or x_right - x_left < closest[0]:
+            closest = (x_right - x_left, left, right)
+    if closest is None:
+        fail("south pitch", "no signal pins on the south edge")
+        return
+    print(f"south pins {len(south)}, closest {closest[0]:.3f} um apart")
+    if closest[0] < SOUTH_PIN_PITCH - 1e-6:
+        fail("south pitch", f"{closest[1]} and {closest[2]} are {closest[0]:.3f} um apart, under {SOUTH_PIN_PITCH} um")
 
 
 OUTPUT_PINS = {"Y", "QN", "CON", "SN", "GCLK"}
@@ -433,7 +517,9 @@ def stitched_order(design, index):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="settings file, later ones on top")
+    parser.add_argument("--targets", choices=["base", "compact"], default="base",
+                        help="the released levels' targets, or the compact derivative's")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan and the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--chains", required=True, help="chain list written by the stitching")
@@ -445,11 +531,13 @@ def main():
     floorplan = read_def(options.floorplan)
     placed = read_def(options.placed)
 
-    check_settings(settings)
-    check_utilization(floorplan, sizes)
-    check_outline(placed)
+    check_settings(settings, options.targets)
+    check_utilization(floorplan, sizes, options.targets)
+    if options.targets == "compact":
+        report_layout_utilization(placed, sizes)
+    check_outline(placed, options.targets)
     check_macros(placed, sizes, settings)
-    check_pins(placed)
+    check_pins(placed, options.targets)
     check_scheduler_registers(placed)
     check_layers(placed)
     check_chains(placed, options.chains)
