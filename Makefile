@@ -126,8 +126,8 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
 # Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level
-# and the metal-only change included, the released DEFs against release 1.3, the test change of new flops on the base, the hand-off views read back in
-# OpenSTA, then the whole sign-off of each level, one at a time, with its figures written to the runs table,
+# and the metal-only change included, the six released DEFs against release 1.4, the test change of new flops on
+# the base, the hand-off views read back in OpenSTA, then the whole sign-off of each level, one at a time, with its figures written to the runs table,
 # and the project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
