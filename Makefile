@@ -100,8 +100,15 @@ OWN_CHECK_VARS_spare := SUPPLY_LAYOUT=$(SPARE_PD)/final.def SPARE_CHECK_DEF=$(SP
 OWN_CHECK_VARS_eco3 := SUPPLY_LAYOUT=$(ECO3_PD)/final.def SPARE_CHECK_DEF=$(ECO3_PD)/final.def \
   SPARE_CHECK_REFERENCE=$(SPARE_PD)/final.def SPARE_CHECK_USED=$(ECO3_DIR)/spares_used.txt
 
-# The project's own checks on a revision's routed layout, each revision in a checks folder of its own.
-define revision_targets
+# The compact derivative is not a released level, so it has its own checks here and no sign-off or release
+# target. Its clock report reads its own constraints, and its floorplan check holds its own targets on its own
+# floorplan. The spare-cell check joins its list, with its SPARE_CHECK variables, once it carries the pool.
+LAYOUT_compact := $(COMPACT_PD)
+SIGNOFF_CHECKS_compact := $(SIGNOFF_CHECKS)
+OWN_CHECK_VARS_compact := CLOCK_SDC=$(COMPACT_SDC) PD_DIR=$(COMPACT_PD) FLOORPLAN_TARGETS=compact
+
+# The project's own checks on a level's routed layout, each level in a checks folder of its own.
+define own_check_targets
 own-checks-$(1):
 	@failed=""; \
 	for check in $(or $(SIGNOFF_CHECKS_$(1)),$(SIGNOFF_CHECKS)); do \
@@ -114,16 +121,23 @@ own-checks-$(1):
 	if [ -n "$$$$failed" ]; then echo "own checks failed on $(1):$$$$failed"; exit 1; fi; \
 	echo "own checks passed on $(1)"
 
+.PHONY: own-checks-$(1)
+endef
+
+define revision_targets
+$(call own_check_targets,$(1))
+
 signoff-$(1):
 	signoff run $(SIGNOFF_CONFIG_$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 release-$(1):
 	signoff run $(SIGNOFF_CONFIG_$(1)) --release --out $(BUILD)/signoff/release-$(1)
 
-.PHONY: own-checks-$(1) signoff-$(1) release-$(1)
+.PHONY: signoff-$(1) release-$(1)
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
+$(eval $(call own_check_targets,compact))
 
 # Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level
 # and the metal-only change included, the six released DEFs against release 1.4, the test change of new flops on
