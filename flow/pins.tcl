@@ -61,7 +61,8 @@ proc place_pin_row {names edge first last pitch} {
   set count [llength $names]
   set span [expr {abs($last - $first)}]
   set pitch [expr {min($pitch, $span / max($count - 1, 1))}]
-  set pitch [expr {floor($pitch / $track) * $track}]
+  # A little slack before the floor, because 0.288 / 0.048 comes out just under 6 and would lose a track.
+  set pitch [expr {floor($pitch / $track + 1e-6) * $track}]
   if {$pitch < 2 * $track} {
     error "[lindex $names 0] and [expr {$count - 1}] more do not fit on the $edge edge"
   }
