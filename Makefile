@@ -18,7 +18,7 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-.PHONY: all signoff-ci signoff-ci-1g early early-place-1g docs ci signoff release FORCE
+.PHONY: all signoff-ci signoff-ci-1g signoff-ci-compact early early-place-1g early-place-compact docs ci signoff release FORCE
 all: synth
 
 include tools/tools.mk
@@ -42,6 +42,13 @@ signoff-ci-1g: $(GRADE_DIR)/sources.done
 early-place-1g: 1g-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PD)/5_place.def --out $(BUILD)/signoff/early_place_1g
 
+# the compact derivative's configuration, design and bench, and the early sign-off of its placed layout
+signoff-ci-compact: $(COMPACT_DIR)/sources.done
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_compact
+
+early-place-compact: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PD)/5_place.def --out $(BUILD)/signoff/early_place_compact
+
 early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
 
@@ -56,9 +63,12 @@ docs:
 
 # Every landing runs these, in this order: the bench on the RTL, synthesis, the flow through placement with its
 # equivalence, early sign-off and floorplan checks, the known bad inputs of the project's own checks, the 1 GHz
-# grade's bench and placement, and ECO 3's bench with its new case failing on ECO 2's RTL.
+# grade's bench and placement, ECO 3's bench with its new case failing on ECO 2's RTL, and the compact
+# derivative's placement, equivalence, early sign-off, bench and floorplan check with its bad case.
 CI_STEPS := docs rtl-lint signoff-ci synth equiv place equiv-place early-place check-floorplan check-floorplan-fails \
-            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g eco3-bench
+            xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g eco3-bench \
+            compact-place compact-equiv early-place-compact signoff-ci-compact check-floorplan-compact \
+            check-floorplan-compact-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \
