@@ -272,3 +272,27 @@ eco-scan-case-hold:
 
 .PHONY: eco-scan-case eco-scan-case-fails eco-scan-case-stale eco-scan-case-chains eco-scan-case-hold
 include eco/spare.mk
+
+# ECO 3's target run must reach the same outcome in the project's simulator and in the simulator of the
+# sign-off bench: the same verdict, grant counts and cycles.
+BENCH_AGREE_SOURCES ?= $(BUILD)/eco3
+BENCH_AGREE_RUN := +test=target
+BENCH_AGREE_DIR ?= $(BUILD)/checks/bench_agree
+
+bench-agree: $(BUILD)/eco3/sources.done tools/bench_agree.sh
+	cd $(BENCH_AGREE_SOURCES) && TMPDIR=/tmp sh $(CURDIR)/tools/bench_agree.sh $(abspath $(BENCH_AGREE_DIR)) "$(BENCH_AGREE_RUN)"
+
+# The released ECO 3 bench draws its contexts through a random helper whose results the sign-off simulator
+# loses, so the check must fail on it with a difference in the summary, not with a crash or a missing line.
+BENCH_AGREE_OLD := $(BUILD)/checks/bench_agree_old
+
+bench-agree-fails: $(BUILD)/eco3/sources.done tools/bench_agree.sh
+	@mkdir -p $(BENCH_AGREE_OLD)
+	@if $(MAKE) --no-print-directory bench-agree BENCH_AGREE_SOURCES=$(BUILD)/eco3 BENCH_AGREE_DIR=$(BENCH_AGREE_OLD)/run \
+	    > $(BENCH_AGREE_OLD)/check.txt 2>&1; then \
+	  cat $(BENCH_AGREE_OLD)/check.txt; echo "the check passed the released bench"; exit 1; fi
+	grep -E '^(simulator|sign-off):|^bench-agree:' $(BENCH_AGREE_OLD)/check.txt
+	grep -q '^bench-agree: FAIL, the simulators reach different outcomes' $(BENCH_AGREE_OLD)/check.txt
+	@echo "bench-agree-fails: the disagreement of the released bench was found"
+
+.PHONY: bench-agree bench-agree-fails
