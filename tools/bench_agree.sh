@@ -63,7 +63,7 @@ for simulator in poppy verilator; do
 done
 
 if ! cmp -s "$out/poppy.outcome" "$out/verilator.outcome"; then
-  diff "$out/poppy.outcome" "$out/verilator.outcome" | sed 's/^</simulator: /; s/^>/sign-off:  /' | grep -v '^---'
+  diff "$out/poppy.outcome" "$out/verilator.outcome" | sed 's/^< /simulator: /; s/^> /sign-off:  /' | grep -E '^(simulator|sign-off):'
   echo "bench-agree: FAIL, the simulators reach different outcomes in $name"
   exit 1
 fi
