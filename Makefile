@@ -42,9 +42,10 @@ signoff-ci-1g: $(GRADE_DIR)/sources.done
 early-place-1g: 1g-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PD)/5_place.def --out $(BUILD)/signoff/early_place_1g
 
-# the compact derivative's configuration, design and bench, and the early sign-off of its placed layout
+# the compact derivative's configuration and design, and the early sign-off of its placed layout
+# Its RTL and bench are ECO 3's, whose bench CI runs already, so the sign-off's bench is left to make signoff.
 signoff-ci-compact: $(COMPACT_DIR)/sources.done
-	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_compact
+	signoff run $(COMPACT_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_compact
 
 early-place-compact: compact-place
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PD)/5_place.def --out $(BUILD)/signoff/early_place_compact
@@ -64,10 +65,10 @@ docs:
 # Every landing runs these, in this order: the bench on the RTL, synthesis, the flow through placement with its
 # equivalence, early sign-off and floorplan checks, the known bad inputs of the project's own checks, the 1 GHz
 # grade's bench and placement, ECO 3's bench with its new case failing on ECO 2's RTL, and the compact
-# derivative's placement, equivalence, early sign-off, bench and floorplan check with its bad case.
+# derivative's placement with its equivalence, early sign-off, configuration and floorplan check with its bad case.
 CI_STEPS := docs rtl-lint signoff-ci synth equiv place equiv-place early-place check-floorplan check-floorplan-fails \
             xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g eco3-bench \
-            compact-place compact-equiv early-place-compact signoff-ci-compact check-floorplan-compact \
+            compact-place compact-equiv-place early-place-compact signoff-ci-compact check-floorplan-compact \
             check-floorplan-compact-fails
 
 ci:

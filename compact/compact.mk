@@ -35,6 +35,15 @@ $(COMPACT_DIR)/equiv/passed: $(COMPACT_NETLIST)
 	  EQUIV_STAGES=$(COMPACT_DIR)/synth/stages EQUIV_DIR=$(COMPACT_DIR)/equiv/synth $(COMPACT_DIR)/equiv/synth/passed
 	touch $@
 
+# the placed layout's netlist proved equal to the derivative's RTL, as CI does for the base
+$(COMPACT_DIR)/equiv/place/passed: $(COMPACT_PD)/5_place.def
+	rm -f $@
+	$(call layout_netlist,$(COMPACT_PD)/5_place.def,$(COMPACT_DIR)/place/$(TOP).v)
+	$(MAKE) --no-print-directory RTL_FILES="$(COMPACT_RTL)" EQUIV_NETLIST=$(COMPACT_DIR)/place/$(TOP).v \
+	  EQUIV_STAGES=$(COMPACT_DIR)/synth/stages EQUIV_DIR=$(COMPACT_DIR)/equiv/place/run EQUIV_REMOVE_PORTS=scan_out \
+	  $(COMPACT_DIR)/equiv/place/run/passed
+	touch $@
+
 # layout stages of the base, run in the derivative's folder with its netlist, constraints and settings
 COMPACT_LAYOUT_MAKE = $(MAKE) --no-print-directory PD_DIR=$(COMPACT_PD) PD_NETLIST=$(COMPACT_NETLIST) PD_SDC=$(COMPACT_SDC) \
   PD_SHIFT_SDC=$(COMPACT_SHIFT_SDC) PD_SETTINGS=$(COMPACT_SETTINGS)
@@ -43,6 +52,8 @@ compact-sources: $(COMPACT_DIR)/sources.done
 compact-bench: $(COMPACT_DIR)/bench/passed
 compact-synth: $(COMPACT_NETLIST)
 compact-equiv: $(COMPACT_DIR)/equiv/passed
+compact-equiv-place: compact-place
+	$(MAKE) --no-print-directory $(COMPACT_DIR)/equiv/place/passed
 
 compact-place: $(COMPACT_NETLIST)
 	$(COMPACT_LAYOUT_MAKE) place
@@ -59,7 +70,7 @@ compact-layout: $(COMPACT_PD)/final.gds
 
 compact: compact-bench compact-equiv compact-layout
 
-.PHONY: compact-sources compact-bench compact-synth compact-equiv compact-place compact-route compact-layout compact
+.PHONY: compact-sources compact-bench compact-synth compact-equiv compact-equiv-place compact-place compact-route compact-layout compact
 
 # the derivative's floorplan and scan targets on its placed layout
 check-floorplan-compact:
