@@ -63,8 +63,11 @@ $(PD_DIR)/reset_flops.tsv: $(PD_NETLIST) scripts/reset_flops.py scripts/eco_diff
 $(PD_DIR)/5_place.sha256: FORCE $(PD_DIR)/4_pdn.odb $(PD_DIR)/reset_flops.tsv
 	$(call content_stamp,$(PD_DIR)/4_pdn.odb $(PD_DIR)/reset_flops.tsv $(PD_SDC) $(SLOW_LIBS) flow/place.tcl flow/scan.tcl $(PD_COMMON),$(PNR_VERSION))
 
-$(PD_DIR)/5_place.odb $(PD_DIR)/5_place.def $(PD_DIR)/scan_chains.tsv &: $(PD_DIR)/5_place.sha256
+# The chain list of the placement is kept apart, since a spare stage rewrites scan_chains.tsv.
+$(PD_DIR)/5_place.odb $(PD_DIR)/5_place.def $(PD_DIR)/scan_chains.tsv $(PD_DIR)/5_place_chains.tsv \
+    $(PD_DIR)/5_place_routing_use.tsv &: $(PD_DIR)/5_place.sha256
 	$(call pd_run,place,5_place)
+	cp $(PD_DIR)/scan_chains.tsv $(PD_DIR)/5_place_chains.tsv
 	grep -E '^(scan|worst|tns)' $(PD_DIR)/place.log $(PD_DIR)/5_place.rpt || true
 
 # picture of the placed block, drawn by OpenROAD from the DEF

@@ -45,6 +45,38 @@ report_scan_enable
 # congestion from a trial global route, not kept
 global_route -verbose -allow_congestion -congestion_report_file $build_dir/5_place_congestion.rpt
 
+# routing use of the trial route by tile on the lower signal layers, for the spare pool's congestion rule
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+set tile [expr {round($routing_use_tile * [$block getDbUnitsPerMicron])}]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set file [open $build_dir/5_place_routing_use.tsv w]
+puts $file "x_um\ty_um\tlayer\tusage\tcapacity"
+foreach layer_name {M2 M3 M4} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  array unset usage
+  array unset capacity
+  for {set column 0} {$column < [llength $grid_x]} {incr column} {
+    set tile_x [expr {[lindex $grid_x $column] / $tile}]
+    for {set row 0} {$row < [llength $grid_y]} {incr row} {
+      set key "$tile_x [expr {[lindex $grid_y $row] / $tile}]"
+      if {![info exists usage($key)]} {
+        set usage($key) 0.0
+        set capacity($key) 0.0
+      }
+      set usage($key) [expr {$usage($key) + [$grid getUsage $layer $column $row]}]
+      set capacity($key) [expr {$capacity($key) + [$grid getCapacity $layer $column $row]}]
+    }
+  }
+  foreach key [lsort -dictionary [array names usage]] {
+    lassign $key tile_x tile_y
+    puts $file [format "%.3f\t%.3f\t%s\t%.0f\t%.0f" [expr {$tile_x * $routing_use_tile}] [expr {$tile_y * $routing_use_tile}] \
+      $layer_name $usage($key) $capacity($key)]
+  }
+}
+close $file
+
 # An untimed endpoint, unclocked register or loop stops the flow once the reports are written. Check_setup
 # also lists the first stages of the reset synchronizers, whose only bound is a set_max_delay from the
 # asynchronous reset pin, so an endpoint that a timed path reaches is let through.

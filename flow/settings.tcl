@@ -47,6 +47,8 @@ set horizontal_pin_layer M4
 
 # placement
 set place_density 0.65
+# tile of the routing use that placement writes from its trial global route
+set routing_use_tile 8.0
 
 # scan
 set scan_chain_count 16
