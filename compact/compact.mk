@@ -44,9 +44,10 @@ $(COMPACT_DIR)/equiv/place/passed: $(COMPACT_PD)/5_place.def
 	  $(COMPACT_DIR)/equiv/place/run/passed
 	touch $@
 
-# layout stages of the base, run in the derivative's folder with its netlist, constraints and settings
+# Layout stages of the base, run in the derivative's folder with its netlist, constraints and settings. The
+# derivative goes to masks, so it also runs the spare stage, which places the mask revision's pool.
 COMPACT_LAYOUT_MAKE = $(MAKE) --no-print-directory PD_DIR=$(COMPACT_PD) PD_NETLIST=$(COMPACT_NETLIST) PD_SDC=$(COMPACT_SDC) \
-  PD_SHIFT_SDC=$(COMPACT_SHIFT_SDC) PD_SETTINGS=$(COMPACT_SETTINGS)
+  PD_SHIFT_SDC=$(COMPACT_SHIFT_SDC) PD_SETTINGS=$(COMPACT_SETTINGS) PD_SPARES=1
 
 compact-sources: $(COMPACT_DIR)/sources.done
 compact-bench: $(COMPACT_DIR)/bench/passed
@@ -57,6 +58,9 @@ compact-equiv-place: compact-place
 
 compact-place: $(COMPACT_NETLIST)
 	$(COMPACT_LAYOUT_MAKE) place
+
+compact-spares: $(COMPACT_NETLIST)
+	$(COMPACT_LAYOUT_MAKE) spares
 
 compact-route: $(COMPACT_NETLIST)
 	$(COMPACT_LAYOUT_MAKE) route
@@ -70,7 +74,7 @@ compact-layout: $(COMPACT_PD)/final.gds
 
 compact: compact-bench compact-equiv compact-layout
 
-.PHONY: compact-sources compact-bench compact-synth compact-equiv compact-equiv-place compact-place compact-route compact-layout compact
+.PHONY: compact-sources compact-bench compact-synth compact-equiv compact-equiv-place compact-place compact-spares compact-route compact-layout compact
 
 # the derivative's floorplan and scan targets on its placed layout
 check-floorplan-compact:

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing.tcl
 read_corner_libraries
-open_stage 5_place
+# a level with spare cells starts from the stage that placed them
+open_stage [expr {[info exists ::env(PD_CTS_START)] && $::env(PD_CTS_START) ne "" ? $::env(PD_CTS_START) : "5_place"}]
 
 read_sdc $::env(PD_SDC)
 source $platform_dir/setRC.tcl

@@ -18,7 +18,7 @@ PD_SDC ?= constraints/func.sdc
 PD_SETTINGS ?=
 PD_COMMON := flow/common.tcl flow/settings.tcl $(PD_SETTINGS)
 PD_RUN = PD_BUILD=$(PD_DIR) PD_SETTINGS=$(PD_SETTINGS) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) \
-  PD_RESET_FLOPS=$(PD_DIR)/reset_flops.tsv TMPDIR=/tmp $(PNR_RUN)
+  PD_RESET_FLOPS=$(PD_DIR)/reset_flops.tsv PD_CTS_START=$(CTS_START) TMPDIR=/tmp $(PNR_RUN)
 
 # Each stage reads the previous stage's database and writes its own database and DEF. The stamp rule
 # follows the previous stage, so that it sums that stage's new database. A failed stage loses its
@@ -70,6 +70,29 @@ $(PD_DIR)/5_place.odb $(PD_DIR)/5_place.def $(PD_DIR)/scan_chains.tsv $(PD_DIR)/
 	cp $(PD_DIR)/scan_chains.tsv $(PD_DIR)/5_place_chains.tsv
 	grep -E '^(scan|worst|tns)' $(PD_DIR)/place.log $(PD_DIR)/5_place.rpt || true
 
+# spare cells of a level that goes to masks, placed in free sites before the clock tree, so that the tree
+# builds the spare flops in as sinks
+PD_SPARES ?=
+PD_SPARE_LEFS = $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef
+CTS_START := $(if $(filter 1,$(PD_SPARES)),5_spares,5_place)
+
+$(PD_DIR)/5_spares.sha256: FORCE $(PD_DIR)/5_place.odb
+	$(call content_stamp,$(PD_DIR)/5_place.odb $(PD_DIR)/5_place_chains.tsv $(PD_DIR)/5_place_routing_use.tsv \
+	  scripts/spare_pool.py scripts/spare_pool_placed.py flow/spares.tcl flow/scan.tcl $(PD_COMMON),$(PNR_VERSION))
+
+$(PD_DIR)/5_spares.odb $(PD_DIR)/5_spares.def $(PD_DIR)/spares.tsv &: $(PD_DIR)/5_spares.sha256
+	python3 scripts/spare_pool_placed.py --def $(PD_DIR)/5_place.def $(addprefix --lef ,$(PD_SPARE_LEFS)) \
+	  --routing-use $(PD_DIR)/5_place_routing_use.tsv --chains $(PD_DIR)/5_place_chains.tsv \
+	  --plan $(PD_DIR)/spare_plan.txt --table $(PD_DIR)/spares.tsv > $(PD_DIR)/spare_plan.log \
+	  || { rm -f $(PD_DIR)/5_spares.odb; cat $(PD_DIR)/spare_plan.log; exit 1; }
+	cat $(PD_DIR)/spare_plan.log
+	$(call pd_run,spares,5_spares)
+	grep -E '^spares:' $(PD_DIR)/spares.log || true
+
+spares: $(PD_DIR)/5_spares.odb
+
+.PHONY: spares
+
 # picture of the placed block, drawn by OpenROAD from the DEF
 $(PD_DIR)/5_place.png: $(PD_DIR)/5_place.def flow/image.tcl
 	PD_BUILD=$(PD_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen TMPDIR=/tmp openroad -exit -no_splash flow/image.tcl \
@@ -116,8 +139,8 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 PD_SHIFT_SDC ?= constraints/shift.sdc
 PD_TIMING := flow/timing.tcl $(PD_SDC) $(PD_SHIFT_SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
-$(PD_DIR)/6_cts.sha256: FORCE $(PD_DIR)/5_place.odb
-	$(call content_stamp,$(PD_DIR)/5_place.odb flow/cts.tcl $(PD_TIMING) $(PD_COMMON),$(PNR_VERSION))
+$(PD_DIR)/6_cts.sha256: FORCE $(PD_DIR)/$(CTS_START).odb
+	$(call content_stamp,$(PD_DIR)/$(CTS_START).odb flow/cts.tcl $(PD_TIMING) $(PD_COMMON),$(PNR_VERSION))
 
 $(PD_DIR)/6_cts.odb $(PD_DIR)/6_cts.def &: $(PD_DIR)/6_cts.sha256
 	$(call pd_run,cts,6_cts)
