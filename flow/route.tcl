@@ -22,6 +22,57 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# spare flops' scan links
+# A level with spare flops keeps the mask revision's wider hold margin at the scan input of each spare flop and
+# of the register behind it, because the chip's flat timing reads hold inside a block a few ps worse. Each such
+# pin under the margin gets a buffer of its own.
+proc spare_link_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_g\d+_flop$} [$inst getName]]} {
+      continue
+    }
+    lappend pins [sta::db_to_sta_pin [$inst findITerm SI]]
+    foreach path [find_timing_paths -path_delay min -scenes {fast shift_fast} \
+                    -through [sta::db_to_sta_pin [$inst findITerm QN]] -group_path_count 10 -endpoint_path_count 1] {
+      lappend pins [get_property $path endpoint]
+    }
+  }
+  return $pins
+}
+
+proc short_links {pins margin} {
+  set short {}
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay min -scenes {fast shift_fast} -to $pin -group_path_count 1 \
+                    -slack_max $margin] {
+      lappend short $pin
+    }
+  }
+  return [lsort -unique $short]
+}
+
+if {$spare_link_hold_margin ne ""} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set link_buffers 0
+  for {set round 0} {$round < 4} {incr round} {
+    set short [short_links [spare_link_pins] $spare_link_hold_margin]
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach pin $short {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name spare_hold_ -net_name spare_hold_net_
+      incr link_buffers
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "route: $link_buffers hold buffers on the spare flops' scan links,\
+[llength [short_links [spare_link_pins] $spare_link_hold_margin]] links under $spare_link_hold_margin ps"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_global_route_congestion.rpt
 check_placement
@@ -67,3 +118,18 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_conne
 write_spef $build_dir/final.spef
 read_final_parasitics $build_dir/final.spef
 report_stage final
+if {$spare_link_hold_margin ne ""} {
+  set worst {}
+  foreach pin [spare_link_pins] {
+    foreach path [find_timing_paths -path_delay min -scenes {fast shift_fast} -to $pin -group_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [lindex $worst 0]} {
+        set worst [list [get_property $path slack] [get_full_name $pin]]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    puts "route: no spare flop has a scan link"
+  } else {
+    puts [format "route: worst hold slack on the spare flops' scan links %.1f ps, at %s" {*}$worst]
+  }
+}

@@ -76,3 +76,5 @@ set cts_hold_margin 10
 # routing
 set route_setup_margin 5
 set route_hold_margin 5
+# hold margin in ps at the scan inputs on the links of spare flops; none leaves them to the hold repair
+set spare_link_hold_margin {}

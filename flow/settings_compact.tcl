@@ -36,3 +36,5 @@ set cts_hold_margin {}
 
 # routing
 set route_hold_margin 8
+# the mask revision's margin on the spare flops' scan links
+set spare_link_hold_margin 10
