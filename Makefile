@@ -82,21 +82,24 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the three revisions, the 1 GHz grade, the mask revision with its spare cells and the metal-only third change:
+# the three revisions, the 1 GHz grade, the mask revision with its spare cells, the metal-only third change and
+# the compact derivative:
 # layout folder and sign-off configuration
-REVISIONS := base eco1 eco2 1g spare eco3
+REVISIONS := base eco1 eco2 1g spare eco3 compact
 LAYOUT_base := $(PD_DIR)
 LAYOUT_eco1 := $(BUILD)/eco1/pd
 LAYOUT_eco2 := $(BUILD)/eco2/pd
 LAYOUT_1g := $(GRADE_PD)
 LAYOUT_spare := $(SPARE_PD)
 LAYOUT_eco3 := $(ECO3_PD)
+LAYOUT_compact := $(COMPACT_PD)
 SIGNOFF_CONFIG_base := $(CONFIG)
 SIGNOFF_CONFIG_eco1 := signoff/$(TOP)_eco1.toml
 SIGNOFF_CONFIG_eco2 := signoff/$(TOP)_eco2.toml
 SIGNOFF_CONFIG_1g := $(GRADE_CONFIG)
 SIGNOFF_CONFIG_spare := signoff/$(TOP)_spare.toml
 SIGNOFF_CONFIG_eco3 := signoff/$(TOP)_eco3.toml
+SIGNOFF_CONFIG_compact := $(COMPACT_CONFIG)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := xprop-final scan-final clock-report vt-share check-floorplan
 # The grade's clock report reads its own constraints, its floorplan is its own, and its supply pins are
@@ -111,12 +114,11 @@ OWN_CHECK_VARS_spare := SUPPLY_LAYOUT=$(SPARE_PD)/final.def SPARE_CHECK_DEF=$(SP
 OWN_CHECK_VARS_eco3 := SUPPLY_LAYOUT=$(ECO3_PD)/final.def SPARE_CHECK_DEF=$(ECO3_PD)/final.def \
   SPARE_CHECK_REFERENCE=$(SPARE_PD)/final.def SPARE_CHECK_USED=$(ECO3_DIR)/spares_used.txt
 
-# The compact derivative is not a released level, so it has its own checks here and no sign-off or release
-# target. Its clock report reads its own constraints, and its floorplan check holds its own targets on its own
-# floorplan. The spare-cell check joins its list, with its SPARE_CHECK variables, once it carries the pool.
-LAYOUT_compact := $(COMPACT_PD)
-SIGNOFF_CHECKS_compact := $(SIGNOFF_CHECKS)
-OWN_CHECK_VARS_compact := CLOCK_SDC=$(COMPACT_SDC) PD_DIR=$(COMPACT_PD) FLOORPLAN_TARGETS=compact
+# The compact derivative's clock report reads its own constraints, its floorplan check holds its own targets on
+# its own floorplan, and its spares are checked against its own pool's list, none in use.
+SIGNOFF_CHECKS_compact := $(SIGNOFF_CHECKS) spare-cells
+OWN_CHECK_VARS_compact := CLOCK_SDC=$(COMPACT_SDC) PD_DIR=$(COMPACT_PD) FLOORPLAN_TARGETS=compact \
+  SPARE_CHECK_DEF=$(COMPACT_PD)/final.def SPARE_CHECK_LIST=$(COMPACT_PD)/spares.tsv
 
 # The project's own checks on a level's routed layout, each level in a checks folder of its own.
 define own_check_targets
@@ -148,10 +150,9 @@ release-$(1):
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
-$(eval $(call own_check_targets,compact))
 
-# Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level
-# and the metal-only change included, the six released DEFs against release 1.4, the test change of new flops on
+# Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level,
+# the metal-only change and the compact derivative included, the six released DEFs against release 1.4, the test change of new flops on
 # the base, the hand-off views read back in OpenSTA, then the whole sign-off of each level, one at a time, with its figures written to the runs table,
 # and the project's own checks on each layout. Each part runs even when an earlier one fails.
 signoff:
@@ -161,6 +162,7 @@ signoff:
 	$(MAKE) --no-print-directory spare || failed="$$failed spare"; \
 	$(MAKE) --no-print-directory eco3 || failed="$$failed eco3"; \
 	$(MAKE) --no-print-directory 1g || failed="$$failed 1g"; \
+	$(MAKE) --no-print-directory compact || failed="$$failed compact"; \
 	$(MAKE) --no-print-directory released-defs || failed="$$failed released-defs"; \
 	$(MAKE) --no-print-directory eco-scan-case || failed="$$failed eco-scan-case"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
