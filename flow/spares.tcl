@@ -185,7 +185,8 @@ the farthest spare stands %.2f um from its group's planned centre" [llength $spa
 # Each spare flop joins the chain that the plan gives it, behind the nearest register of that chain, or ahead of
 # it where that register ends the chain, so that every chain still ends on a register that reset clears. It
 # takes that register's scan enable. Its clock is the root net clk, so the tree builds it in with the
-# registers around it.
+# registers around it. The nearest register's clock net is not taken, because it can come from a clock gate,
+# which would stop the spare flop whenever that gate's enable is low.
 set file [open $build_dir/5_place_chains.tsv]
 set chains [split [string trim [read $file]] \n]
 close $file
