@@ -39,7 +39,7 @@ proc spare_link_pins {} {
       lappend pins [get_property $path endpoint]
     }
   }
-  return $pins
+  return [lsort -unique $pins]
 }
 
 proc short_links {pins margin} {
