@@ -1044,3 +1044,348 @@ each lane uses five spares of one X2 group, ten in all:
        two rewired pins
 
 The nets of the used spares and of the rewired pins are routed again.
+
+Compact derivative
+==================
+
+The compact derivative, ``velella_rp_compact``, carries ECO 3's function on a
+new layout for the smaller slot of the NIC's cost-down chip. Its RTL and
+testbench are those of ECO 3, the frozen RTL with the patches of all three
+engineering changes, synthesized and laid out anew, so its cells, macro places,
+clock tree and scan chains are its own. The slot takes a die of at most 40,200
+um2, near 3:2, with every interface on the same edge as in the released levels.
+The released levels stay as they are, and the derivative keeps its settings,
+constraints and sign-off configuration in files of its own.
+
+The rest of this specification applies to the derivative unchanged: clocks and
+modes, port names and budgets, corners, uncertainty and derates, the macro
+powers and the 3% IR limit on each rail, routing on M1 to M7 and the SLVT
+share. Its locked limits are those of the base with the slot's die area as a
+goal in place of the released die area.
+
+Outline
+-------
+
+The die is fixed at the goal on the site and row grids, and the starting
+utilization follows from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Figure
+     - Derivative
+     - Released levels
+   * - Core
+     - 239.652 by 160.380 um (4,438 sites, 594 rows)
+     - 262.44 by 174.96 um
+   * - Die
+     - 243.972 by 164.700 um
+     - 266.76 by 179.28 um
+   * - Die area
+     - 40,182 um2
+     - 47,825 um2
+   * - Core aspect
+     - 1.494
+     - 1.500
+   * - Starting utilization
+     - about 55%, as the netlist gives
+     - 46%
+
+The starting utilization is defined as in section Floorplan. This level's
+requirement is about 55% in place of 46%. The released levels and their
+floorplan check keep 46%, and the derivative's floorplan check holds its
+utilization under a ceiling of its own. The outline is not sized from the
+netlist, because a few tens of um2 more standard-cell area would then push the
+die over the goal (section Sizes and margins of the derivative).
+
+Floorplan of the derivative
+---------------------------
+
+Lane 0 takes the west half and lane 1 the east half, mirrored about the
+vertical centre line, as in the released levels. Their arrangement does not fit
+this core. With the tags as a fifth macro column a lane's half is too narrow
+for the channels, and with the tags in the north band the south band is too
+short for the rate pipeline. The floorplan is therefore derived again from the
+data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Band
+     - Height
+     - Contents
+   * - North
+     - 33.18 um
+     - ``sch`` port registers within 20 um of the north edge, request queues,
+       arbiter, sweeper
+   * - Middle
+     - 86.16 um
+     - Four data columns of each lane, both lanes' tag columns and the
+       channels between them
+   * - South
+     - 41.04 um
+     - Operand select, rate pipeline, W stage, miss queue, CMU interface
+
+From the west edge, lane 0 has data column 0 against the core edge, the outer
+data channel, data columns 1 and 2 back to back, the inner data channel, data
+column 3, and the tag column back to back with column 3. Each data channel
+holds the write buffers, read select and write-data multiplexers of the two
+columns that face it. The tag column is two tag macros stacked as a bank pair
+is. Lane 1 is the mirror image, so the two tag columns face each other across
+one centre channel that serves both lanes' tag pins. The parameter and time
+copies of each lane are held in a region in its inner data channel, halfway up
+the middle band, because the pair gap that holds them in the released levels is
+closed here.
+
+The tags stand in the middle band because a tag read at T is compared at C, and
+the compare gives the address of the data macros, so the tags belong beside the
+data columns. Back to back with the inner data columns, the tag columns need no
+channel of their own inside a lane and share one across the centre line. The
+south band then keeps the height that it has in the released levels, where the
+operand select, the rate pipeline and the W stage stand.
+
+The other arrangement that fits keeps the tags in the north band and moves the
+miss queue north, which leaves a south band of about 27 um. The centre
+arrangement is the one laid out, in run 22. The north-band arrangement has not
+been laid out, so the two have not been compared on a layout.
+
+Macros are placed R0 or MY with their pins toward their channel and never abut.
+Along a row every gap between macros, or between a macro and the core edge, is
+either inside the keep-outs or wide enough for a tapped row. Columns that stand
+back to back are at least two steps of the 0.108 um grid (0.216 um) apart. The
+macro widths are not whole steps, so run 22 has 0.236 um between them, and
+0.250 um between lane 1's tag column and its column 3. Run 22 placed the macros
+as follows, in um from the core's west edge, with the lower macro of every
+column at 41.04 um and the upper one at 85.20 um from the core's south edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Column
+     - Lane 0
+     - Orientation
+     - Lane 1
+     - Orientation
+   * - Data column 0
+     - 0.000
+     - MY
+     - 222.912
+     - R0
+   * - Data column 1
+     - 33.912
+     - R0
+     - 189.000
+     - MY
+   * - Data column 2
+     - 50.868
+     - MY
+     - 172.044
+     - R0
+   * - Data column 3
+     - 85.752
+     - R0
+     - 137.268
+     - MY
+   * - Tags
+     - 102.708
+     - MY
+     - 128.088
+     - R0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Gap in run 22
+     - Lane 0
+     - Lane 1
+   * - Outer data channel
+     - 17.192 um
+     - 17.192 um
+   * - Data columns 1 and 2
+     - 0.236 um
+     - 0.236 um
+   * - Inner data channel
+     - 18.164 um
+     - 18.056 um
+   * - Data column 3 and tags
+     - 0.236 um
+     - 0.250 um
+   * - Centre channel, shared
+     - 16.450 um
+     - 16.450 um
+
+Lane 1's column 0 ends 0.020 um inside the core's east edge, within its
+keep-out. The channels differ between the lanes because the columns are moved
+clear of the M7 straps (section Clock and supply grid of the derivative).
+
+Pins of the derivative
+----------------------
+
+Every pin stays on the edge and layer of section Pins, each lane's ``sch`` and
+``cmu`` pins over its half, in the order of the mask revision along every edge.
+The sign-off configuration holds that order against the spare level's routed
+layout. The north, west and east edges keep the pitches of the released levels.
+The south edge is too short for its pitch of eight M5 tracks, so the ``cmu``
+pins take six tracks (0.288 um).
+
+The pin stage rounds a pitch down to whole tracks of 0.048 um, and in floating
+point 0.288 / 0.048 falls just under six. The south pins of run 22 therefore
+stand at five tracks (0.240 um), not at the specified pitch. The positions of
+that layout's pins are given in *velella-rp integration notes*, section Compact
+derivative.
+
+Clock and supply grid of the derivative
+---------------------------------------
+
+The clock enters at the north centre and is built as in the released levels.
+The ``sch`` port registers keep the bounds of section Clock insertion delay of
+the scheduler ports. As on the 1 GHz grade, each SRAM's clock buffer is fed a
+level above the nearest leaf, and hold is repaired on global routes only, to 8
+ps.
+
+The supply grid has the layers, widths, pitches and roles of the released
+levels. The M7 straps, which carry the block's supply pins, are laid out for
+the new die at an offset of 3.696 um from the core's west edge to the first VSS
+strap.
+
+A strap that straddles the edge of a macro's grid gets via arrays from both
+grids, closer together than the V6 spacing rule allows, so no strap may lie
+across such an edge. With columns back to back, no offset clears every edge.
+The offset is therefore taken from the two columns at the core edges, which
+cannot move, and the macro stage moves every other column outward from the
+centre line by 0.108 um grid steps until its grid edges are clear. In run 22
+this moved lane 0's column 2 four steps west and lane 1's five steps east, and
+column 1 of each lane followed.
+
+Spare cells of the derivative
+-----------------------------
+
+The derivative goes to masks as a layout of its own, so it carries the mask
+revision's pool of 18 groups of ten LVT cells, with the groups, names and ties
+of section Spare cells. The pool is placed by a stage of the flow after
+detailed placement and before the clock tree. The rules of section Spare cells
+are applied to the derivative's own layout:
+
+- the X2 groups anchor on the derivative's own cells that write ``rt`` in X2,
+  since the third change is already in its netlist,
+- the other groups anchor on its operand select, arbiter and queues, as in
+  section Places,
+- the congested tiles are read from the derivative's trial global route after
+  placement,
+- every spare flop is an ordinary sink of the clock tree built after it and a
+  member of a ``clk`` scan chain, so no clock-tree exception names it,
+- hold at the spare flops' scan links is kept at 10 ps, the mask revision's
+  margin, where other paths are repaired to 8 ps.
+
+The spare-cell check runs on the derivative's layout. The layout of run 22
+holds no pool yet.
+
+Sizes and margins of the derivative
+-----------------------------------
+
+The macro area (12,736 um2), the scheduler port budget, the throughput and the
+response latency are those of section Sizes and margins, because the macros,
+RTL, clocks and port budgets are unchanged.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 4,438 sites of 0.054 um by 594 rows of 0.27 um, 38,435 um2. The die
+adds 2.16 um on every side, 40,182 um2, 18 um2 below the goal. For a
+standard-cell area S at floorplan the starting utilization is (S + 12,736 um2)
+/ 38,435 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist
+     - S
+     - Utilization
+   * - Smallest so far (run 01)
+     - 8,368 um2
+     - 54.91%
+   * - ECO 3's RTL (run 22)
+     - 8,396.8 um2
+     - 54.98%
+   * - Largest so far (run 17, the 1 GHz grade's trial)
+     - 8,441 um2
+     - 55.10%
+
+An outline sized at 55% from S follows the netlist. The largest core that fits
+the goal on 594 rows is 239.76 um wide, so such an outline fits only while S
+stays below 8,413 um2. At S = 8,441 um2 the core would need 38,504 um2, that is
+240.084 um (4,446 sites) on 594 rows, and the die would be 244.404 by 164.700
+um, 40,253 um2, over the goal.
+
+Width of a lane
+~~~~~~~~~~~~~~~
+
+A lane's half of the core is 119.826 um. A data column is 16.72 um wide and a
+tag column 8.93 um. Every macro pin face needs a channel that holds a tapped
+row of 14 um with the 1.08 um keep-outs on both sides, 16.16 um, to which the
+macro stage adds two grid steps (16.376 um). In the arrangement of the released
+levels the inner columns stand 0.24 um apart at the centre line, half of which
+(0.12 um) falls to each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Tags
+     - Width of a lane
+     - Fits
+   * - Fifth column, narrowest channels
+     - 0.12 + 4 x 16.72 + 8.93 + 0.24 + 3 x 16.16 = 124.65 um
+     - no
+   * - Fifth column, 20 um data channels
+     - 0.12 + 4 x 16.72 + 8.93 + 0.24 + 2 x 20 + 16.16 = 132.33 um
+     - no
+   * - Back to back at the centre
+     - 4 x 16.72 + 8.93 + 2 x 0.216 + 16.376 / 2 = 84.43 um, and 35.40 um
+       for the two data channels
+     - yes
+
+At the centre the two data channels of a lane share 35.40 um, 17.70 um each
+before the columns are moved clear of the straps. Run 22 has 17.192 um outside
+and 18.164 um (lane 0) or 18.056 um (lane 1) inside.
+
+Band heights
+~~~~~~~~~~~~
+
+The core is 160.38 um tall. A column of two 42 um macros one row-grid step
+(2.16 um) apart is 86.16 um tall. A north band that holds the tags needs the 42
+um of a tag macro, its 0.54 um keep-out and a few rows, about 47 um as in the
+released levels, which leaves 160.38 - 86.16 - 47 = 27 um for the south band
+against 41 um in the released levels. With the tags in the middle band, the
+south band keeps 41.04 um and the north band takes the remaining 33.18 um, more
+than the 20 um in which the ``sch`` registers must stand.
+
+South edge
+~~~~~~~~~~
+
+The pins of a lane are spread between 4.32 um from the die corner and 4.32 um
+from the centre line, a stretch of 113.35 um. A lane's 309 ``cmu`` pins span
+308 pitches, 118.27 um at eight tracks (0.384 um), which does not fit, and
+88.70 um at six tracks (0.288 um).
+
+M7 strap offset
+~~~~~~~~~~~~~~~
+
+Straps of either net stand every 5.4 um and are 0.544 um wide. A strap is clear
+of a macro grid edge when its centre lies more than 0.322 um (half its width
+and 0.05 um) from that edge, and a macro's grid edges lie 0.54 um, half the
+keep-out, outside the macro. The four grid edges of the two core-edge columns
+leave three windows of offset, modulo 5.4 um, of which the widest runs from
+2.894 to 4.538 um. The offset of 3.696 um is the step of the supply grid stage
+nearest the middle of that window.
+
+Spare pool
+~~~~~~~~~~
+
+A group takes 4.536 um of one row (1.22 um2), so the 18 groups take 22.0 um2,
+0.06% of the core.
