@@ -342,3 +342,75 @@ them off.
      - ``make released-defs`` (the grade's DEF equals release 1.3's), and
        *velella-rp specification*, section 1 GHz speed grade, and
        *velella-rp interface*, section Rate arithmetic
+
+Compact derivative
+==================
+
+The plan of the compact derivative (*velella-rp specification*, section
+Compact derivative) and its locked limits were reviewed before its first
+layout, against the released project (its floorplan, sizes and margins, run
+records and integration notes) and the macro and technology LEFs, for faults
+against the budgets and at the boundaries. The findings were fixed in the plan.
+The port budgets at SS and FF, the clock window and the 250 ps insertion bound,
+the IR drop on the smaller area, the south edge's pitch of 0.288 um and the
+check that keeps the released layouts were recomputed and held. Run 22 is the
+derivative's first layout, taken through detailed routing with the flow's own
+figures. Sign-off has not been run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 40 30 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CD-1
+     - serious
+     - The draft put a lane's two tag macros as a fifth column in the middle
+       band. Every pin face needs a channel that holds a tapped row with its
+       keep-outs (16.16 um), so a lane needs 0.12 + 4 x 16.72 + 8.93 + 0.24 +
+       3 x 16.16 = 124.65 um even at the narrowest channels, and 132.33 um
+       with 20 um data channels, against its half of 119.83 um.
+     - Two arrangements that fit were kept open: both lanes' tag columns face
+       to face across one shared centre channel of at least 16.16 um, with
+       narrower data channels, or the tags in the north band with the miss
+       queue moved north, which leaves a south band of about 27 um. The
+       choice is made at placement and global route.
+     - run 22 (tag columns at the centre, centre channel 16.45 um, placed
+       with no overflow in the trial global route)
+   * - CD-2
+     - serious
+     - The specification sets 46% starting utilization, which at S =
+       8,400 um2 gives the released die of 47,825 um2, so 46% and a goal of
+       40,200 um2 cannot both hold on one level.
+     - The smaller outline is the derivative's own requirement, in its locked
+       limits and in the specification for that level alone. The released
+       levels and their floorplan check keep 46%, and the derivative's
+       floorplan check has its own target.
+     - the floorplan and scan check (``check-floorplan``) on the
+       derivative's layout with its own utilization ceiling, not yet run
+   * - CD-3
+     - serious
+     - An outline sized at 55% from the plan's S of 8,400 um2 fits the goal
+       only while S grows by less than 13 um2. Synthesis has given S from
+       8,368 to 8,441 um2, and at
+       8,441 um2 the snapped 55% die is 244.40 by 164.70 um, 40,253 um2, over
+       the goal.
+     - The die is fixed at the goal on the grids (core 239.652 by 160.38 um,
+       die 243.97 by 164.70 um, 40,182 um2), and the utilization follows from
+       S under a ceiling.
+     - run 22 (die 40,182 um2, 54.98% at S = 8,396.8 um2)
+   * - CD-4
+     - minor
+     - The pool's rules anchored the X2 groups on cells of ECO 2's netlist and
+       read congestion from ECO 2's routed layout, neither of which the
+       derivative has before its clock tree. The hold repair at 8 ps would
+       also drop the 10 ps that the mask revision keeps at the spare flops'
+       scan links.
+     - The X2 groups anchor on the derivative's own cells that write ``rt``
+       in X2, congestion is read from its trial global route after placement,
+       and the spare flops' scan links keep 10 ps.
+     - the derivative's spare stage and the spare-cell check
+       (``spare-cells``) on its layout, neither run yet
