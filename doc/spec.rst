@@ -1052,8 +1052,9 @@ The compact derivative, ``velella_rp_compact``, carries ECO 3's function on a
 new layout for the smaller slot of the NIC's cost-down chip. Its RTL and
 testbench are those of ECO 3, the frozen RTL with the patches of all three
 engineering changes, synthesized and laid out anew, so its cells, macro places,
-clock tree and scan chains are its own. The slot takes a die of at most 40,200
-um2, near 3:2, with every interface on the same edge as in the released levels.
+clock tree and scan chains are its own. The slot takes a die of at most
+40,200 um2, near 3:2, with every interface on the same edge as in the released
+levels.
 The released levels stay as they are, and the derivative keeps its settings,
 constraints and sign-off configuration in files of its own.
 
@@ -1296,8 +1297,8 @@ Outline and utilization
 
 The core is 4,438 sites of 0.054 um by 594 rows of 0.27 um, 38,435 um2. The die
 adds 2.16 um on every side, 40,182 um2, 18 um2 below the goal. For a
-standard-cell area S at floorplan the starting utilization is (S + 12,736 um2)
-/ 38,435 um2.
+standard-cell area S at floorplan the starting utilization is
+(S + 12,736 um2) / 38,435 um2.
 
 .. list-table::
    :header-rows: 1
@@ -1319,8 +1320,8 @@ standard-cell area S at floorplan the starting utilization is (S + 12,736 um2)
 An outline sized at 55% from S follows the netlist. The largest core that fits
 the goal on 594 rows is 239.76 um wide, so such an outline fits only while S
 stays below 8,413 um2. At S = 8,441 um2 the core would need 38,504 um2, that is
-240.084 um (4,446 sites) on 594 rows, and the die would be 244.404 by 164.700
-um, 40,253 um2, over the goal.
+240.084 um (4,446 sites) on 594 rows, and the die would be 244.404 by
+164.700 um, 40,253 um2, over the goal.
 
 Width of a lane
 ~~~~~~~~~~~~~~~
@@ -1358,9 +1359,9 @@ Band heights
 ~~~~~~~~~~~~
 
 The core is 160.38 um tall. A column of two 42 um macros one row-grid step
-(2.16 um) apart is 86.16 um tall. A north band that holds the tags needs the 42
-um of a tag macro, its 0.54 um keep-out and a few rows, about 47 um as in the
-released levels, which leaves 160.38 - 86.16 - 47 = 27 um for the south band
+(2.16 um) apart is 86.16 um tall. A north band that holds the tags needs the
+42 um of a tag macro, its 0.54 um keep-out and a few rows, about 47 um as in
+the released levels, which leaves 160.38 - 86.16 - 47 = 27 um for the south band
 against 41 um in the released levels. With the tags in the middle band, the
 south band keeps 41.04 um and the north band takes the remaining 33.18 um, more
 than the 20 um in which the ``sch`` registers must stand.
