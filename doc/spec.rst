@@ -1266,24 +1266,31 @@ Spare cells of the derivative
 -----------------------------
 
 The derivative goes to masks as a layout of its own, so it carries the mask
-revision's pool of 18 groups of ten LVT cells, with the groups, names and ties
-of section Spare cells. The pool is placed by a stage of the flow after
-detailed placement and before the clock tree. The rules of section Spare cells
-are applied to the derivative's own layout:
+revision's pool: 18 groups of ten LVT cells with the make-up, names and ties of
+section Spare cells. Its spares are placed by a stage of its own flow after
+detailed placement and before the clock tree, so each spare flop is an ordinary
+sink of the tree and member of a chain, and no clock-tree exception names it.
+The rules of section Places apply to the derivative's own layout, with these
+differences:
 
-- the X2 groups anchor on the derivative's own cells that write ``rt`` in X2,
-  since the third change is already in its netlist,
-- the other groups anchor on its operand select, arbiter and queues, as in
-  section Places,
-- the congested tiles are read from the derivative's trial global route after
-  placement,
-- every spare flop is an ordinary sink of the clock tree built after it and a
-  member of a ``clk`` scan chain, so no clock-tree exception names it,
-- hold at the spare flops' scan links is kept at 10 ps, the mask revision's
-  margin, where other paths are repaired to 8 ps.
+- the spares take free sites instead of fill, and the derivative's cells may be
+  legalized around them,
+- each X2 group takes the usable tile nearest to any cell that writes ``rt`` in
+  X2, that is, any cell on a path from the X2 target register or from the
+  ``rt`` or timer stage field of the X2 context to the ``rt`` field of the W
+  register, because those cells can stand on both sides of a bank pair and
+  their centre can fall on the macros,
+- the congested tiles are the top tenth by routing use of M2 to M4 in the trial
+  global route of the placed layout.
 
-The spare-cell check runs on the derivative's layout. The layout of run 22
-holds no pool yet.
+A spare flop's clock pin is on the root net ``clk``, and the tree builds it
+into a leaf with the registers around it. The nearest register's clock net is
+not used, because it can come from a clock gate. The flop takes the scan enable
+of the nearest register of its chain, and the chains are assigned as in
+section Ties and the spare flop. The route stage mends hold at the scan links
+of the spare flops to 10 ps by the global route's estimate, while the rest of
+the derivative is repaired to 8 ps. The spare-cell check holds each spare
+within 6 um of its group's planned centre, with none in use.
 
 Sizes and margins of the derivative
 -----------------------------------
