@@ -36,5 +36,6 @@ set cts_hold_margin {}
 
 # routing
 set route_hold_margin 8
-# the mask revision's margin on the spare flops' scan links
-set spare_link_hold_margin 10
+# The spare flops' scan links keep the mask revision's 10 ps. Mended to 10 ps by the global route's estimate,
+# the worst link read 9.2 ps after extraction, so they are mended to 12 ps there.
+set spare_link_hold_margin 12
