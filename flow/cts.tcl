@@ -306,13 +306,16 @@ if {[llength $sch_twin_choices] > 0} {
       continue
     }
     set feeds [list [[$twin findITerm A] getNet]]
-    set above [driver_of [lindex $feeds 0]]
-    if {$above ne "NULL" && [regexp {^BUF} [[$above getMaster] getName]]} {
+    while {[llength $feeds] < $sch_twin_levels} {
+      set above [driver_of [lindex $feeds end]]
+      if {$above eq "NULL" || ![regexp {^BUF} [[$above getMaster] getName]]} {
+        break
+      }
       lappend feeds [[$above findITerm A] getNet]
     }
     set best {}
     set best_error inf
-    foreach level [lrange {1 2} 0 [expr {min([llength $feeds], $sch_twin_levels) - 1}]] {
+    for {set level 1} {$level <= [llength $feeds]} {incr level} {
       foreach lead [concat [list ""] $sch_twin_leads] {
         foreach cell $sch_twin_choices {
           set_twin $twin [lindex $feeds $level-1] $lead $cell

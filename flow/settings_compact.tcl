@@ -19,16 +19,17 @@ set m7_strap_offset 3.696
 set south_pin_pitch 0.288
 
 # clock tree
+# The back-to-back columns leave the tree no room for buffers down the middle of a lane, so it takes 8 levels
+# and 33,500 um of wire where the base takes 7 and 27,100 um, and every register is clocked about 18 ps later.
 # With the base's one BUFx8 twin a leaf, the sch port registers came 251.5 ps after the clock edge and 60.6 ps
-# from the mean at the slow corner. The grade's band, twins sized by load and tuned to one arrival ahead of the
-# mean put them at 230.8 to 246.2 ps, 40.4 ps from the mean.
-set sch_band_depth 16
+# from the mean. Twins sized by load and tuned to one arrival ahead of the mean, as on the grade, need a third
+# level to reach it. Pulled into a band after the tree, registers came late again, so the band is left out.
 set sch_twin_cells {4 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12f_ASAP7_75t_L}
 set sch_twin_choices {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sch_twin_leads {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-set sch_twin_lead_ps 35
-set sch_twin_levels 2
+set sch_twin_lead_ps 40
+set sch_twin_levels 3
 
 # Hold is repaired on global routes only, and the SRAM clocks are fed a level up, as on the 1 GHz grade.
 set macro_clock_levels_up 1
