@@ -152,9 +152,11 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
 # Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level,
-# the metal-only change and the compact derivative included, the six released DEFs against release 1.4, the test change of new flops on
-# the base, the hand-off views read back in OpenSTA, then the whole sign-off of each level, one at a time, with its figures written to the runs table,
-# and the project's own checks on each layout. Each part runs even when an earlier one fails.
+# the metal-only change and the compact derivative included, the six released DEFs against release 1.4, the
+# test change of new flops on the base, the hand-off views read back in OpenSTA, then the whole sign-off of each
+# level, one at a time, with its figures written to the runs table, the project's own checks on each layout,
+# and the check that both simulators end ECO 3's target run alike. Each part runs even when an earlier one
+# fails, and a failed check that signoff/pending lists is reported without failing the run.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
@@ -174,6 +176,10 @@ signoff:
 	$(MAKE) --no-print-directory released-defs-fails || failed="$$failed released-defs-fails"; \
 	$(MAKE) --no-print-directory supply-pins-fails || failed="$$failed supply-pins-fails"; \
 	$(MAKE) --no-print-directory spare-cells-fails || failed="$$failed spare-cells-fails"; \
+	if $(MAKE) --no-print-directory bench-agree; then :; \
+	elif grep -q '^bench-agree ' signoff/pending; then echo "bench-agree failed, as signoff/pending lists"; \
+	else failed="$$failed bench-agree"; fi; \
+	$(MAKE) --no-print-directory bench-agree-fails || failed="$$failed bench-agree-fails"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
