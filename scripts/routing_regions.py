@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routing use of a trial global route by region of the floorplan: bands by the macros' extent, lanes by halves,
+"""Routing use of a trial global route by region of the floorplan: bands by the context macros' extent, lanes by halves,
 and the channels between the macros, without the tiles over them."""
 
 import argparse
@@ -8,7 +8,7 @@ from collections import defaultdict
 
 
 def macro_band(def_path):
-    """Lowest and highest y of the placed macros, and the die width, in um."""
+    """Lowest and highest y of the placed context macros, and the die width, in um."""
     units = 1000.0
     low, high, width = None, None, None
     for line in open(def_path):
@@ -17,7 +17,7 @@ def macro_band(def_path):
         match = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
         if match:
             width = int(match.group(3)) / units
-        match = re.search(r" (fakeram\S*) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
+        match = re.search(r" (fakeram_256x64) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
         if match:
             y = int(match.group(3)) / units
             low = y if low is None else min(low, y)
