@@ -275,6 +275,17 @@ if {[llength $sch_twin_choices] > 0} {
     return $latest
   }
 
+  proc worst_sink_slew {twin} {
+    set worst 0.0
+    foreach iterm [[[$twin findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    return $worst
+  }
+
   # a twin fed from the net of the given level above its leaf, through an optional first buffer
   proc set_twin {twin feed lead cell} {
     set block [ord::get_db_block]
@@ -313,12 +324,26 @@ if {[llength $sch_twin_choices] > 0} {
       }
       lappend feeds [[$above findITerm A] getNet]
     }
+    # A weak twin fed from high up can meet the target with a slow edge at its registers, so a level that sets
+    # a slew bound takes the twin with the smallest slew where none keeps within it.
     set best {}
     set best_error inf
+    set calmest {}
+    set calmest_slew inf
     for {set level 1} {$level <= [llength $feeds]} {incr level} {
       foreach lead [concat [list ""] $sch_twin_leads] {
         foreach cell $sch_twin_choices {
           set_twin $twin [lindex $feeds $level-1] $lead $cell
+          if {[info exists sch_twin_max_slew_ps]} {
+            set slew [worst_sink_slew $twin]
+            if {$slew < $calmest_slew} {
+              set calmest [list $level $lead $cell]
+              set calmest_slew $slew
+            }
+            if {$slew > $sch_twin_max_slew_ps} {
+              continue
+            }
+          }
           set error [expr {abs([latest_sink $twin] - $target)}]
           if {$error < $best_error} {
             set best [list $level $lead $cell]
@@ -327,11 +352,14 @@ if {[llength $sch_twin_choices] > 0} {
         }
       }
     }
+    if {$best eq ""} {
+      set best $calmest
+    }
     lassign $best level lead cell
     set_twin $twin [lindex $feeds $level-1] $lead $cell
-    puts [format "cts: %s fed %d level%s up as %s%s, latest register %.1f ps from the target" [$twin getName] \
-      $level [expr {$level > 1 ? "s" : ""}] [expr {$lead eq "" ? "" : "$lead then "}] $cell \
-      [expr {[latest_sink $twin] - $target}]]
+    puts [format "cts: %s fed %d level%s up as %s%s, latest register %.1f ps from the target, slew %.1f ps" \
+      [$twin getName] $level [expr {$level > 1 ? "s" : ""}] [expr {$lead eq "" ? "" : "$lead then "}] $cell \
+      [expr {[latest_sink $twin] - $target}] [worst_sink_slew $twin]]
   }
   detailed_placement
 }

@@ -21,15 +21,20 @@ set south_pin_pitch 0.288
 # clock tree
 # The back-to-back columns leave the tree no room for buffers down the middle of a lane, so it takes 8 levels
 # and 33,500 um of wire where the base takes 7 and 27,100 um, and every register is clocked about 18 ps later.
-# With the base's one BUFx8 twin a leaf, the sch port registers came 251.5 ps after the clock edge and 60.6 ps
-# from the mean. Twins sized by load and tuned to one arrival ahead of the mean, as on the grade, need a third
-# level to reach it. Pulled into a band after the tree, registers came late again, so the band is left out.
+# The sch port registers then have a window of about 25 ps between 55.6 ps ahead of the mean and 250 ps. With
+# the base's one BUFx8 twin a leaf they came at 251.5 ps and 60.6 ps from the mean. Twins sized by load and
+# tuned ahead of the mean, as on the grade, need a third level above their leaf. Registers pulled into a band
+# after the tree came late again, so there is no band. Weak twins fed from high up met the target with a 74 ps
+# edge at TT against sign-off's 60 ps, so only a lead buffer, with one load, may be weak. The twins' offset
+# from the mean moved about 6 ps later from the placement estimate to extraction, so they aim 46 ps ahead for
+# an arrival 40 ps ahead.
 set sch_twin_cells {4 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12f_ASAP7_75t_L}
-set sch_twin_choices {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-                      BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sch_twin_choices {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                      BUFx16f_ASAP7_75t_L}
 set sch_twin_leads {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-set sch_twin_lead_ps 40
+set sch_twin_lead_ps 46
 set sch_twin_levels 3
+set sch_twin_max_slew_ps 55
 
 # Hold is repaired on global routes only, and the SRAM clocks are fed a level up, as on the 1 GHz grade.
 set macro_clock_levels_up 1
