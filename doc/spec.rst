@@ -1062,7 +1062,9 @@ The rest of this specification applies to the derivative unchanged: clocks and
 modes, port names and budgets, corners, uncertainty and derates, the macro
 powers and the 3% IR limit on each rail, routing on M1 to M7 and the SLVT
 share. Its locked limits are those of the base with the slot's die area as a
-goal in place of the released die area.
+goal in place of the released die area. The figures of this section are from
+run 23, the derivative's layout with its spare pool, unless another run is
+named.
 
 Outline
 -------
@@ -1090,15 +1092,16 @@ utilization follows from the netlist.
      - 1.494
      - 1.500
    * - Starting utilization
-     - about 55%, as the netlist gives
+     - at most 55.5%, 54.98% in run 23
      - 46%
 
-The starting utilization is defined as in section Floorplan. This level's
-requirement is about 55% in place of 46%. The released levels and their
-floorplan check keep 46%, and the derivative's floorplan check holds its
-utilization under a ceiling of its own. The outline is not sized from the
-netlist, because a few tens of um2 more standard-cell area would then push the
-die over the goal (section Sizes and margins of the derivative).
+The starting utilization is defined as in section Floorplan. For this level it
+must not exceed 55.5%, which replaces the 46% of the released levels, and the
+derivative's floorplan check fails a layout above it. The released levels and
+their floorplan check keep 46%. The outline is not sized from the netlist,
+because a few tens of um2 more standard-cell area would then push the die over
+the goal. The ceiling is derived in section Sizes and margins of the
+derivative.
 
 Floorplan of the derivative
 ---------------------------
@@ -1147,19 +1150,24 @@ channel of their own inside a lane and share one across the centre line. The
 south band then keeps the height that it has in the released levels, where the
 operand select, the rate pipeline and the W stage stand.
 
-The other arrangement that fits keeps the tags in the north band and moves the
-miss queue north, which leaves a south band of about 27 um. The centre
-arrangement is the one laid out, in run 22. The north-band arrangement has not
-been laid out, so the two have not been compared on a layout.
+The other arrangement that fits keeps the tags in the north band and moves each
+lane's miss queue into the north band over the lane's outer half, which leaves
+a south band of 25.92 um. Both were placed and globally routed in run 22, before
+either was routed in detail. With the tags in the north band the worst setup
+slack at placement was -73.3 ps against -31.7 ps, at lane 1's request queue and
+``sch1_rsp_flow`` outputs, and every band was busier in the trial global route.
+The centre arrangement was therefore kept, and the north-band arrangement was
+not routed.
 
 Macros are placed R0 or MY with their pins toward their channel and never abut.
 Along a row every gap between macros, or between a macro and the core edge, is
 either inside the keep-outs or wide enough for a tapped row. Columns that stand
 back to back are at least two steps of the 0.108 um grid (0.216 um) apart. The
-macro widths are not whole steps, so run 22 has 0.236 um between them, and
-0.250 um between lane 1's tag column and its column 3. Run 22 placed the macros
-as follows, in um from the core's west edge, with the lower macro of every
-column at 41.04 um and the upper one at 85.20 um from the core's south edge:
+macro widths are not whole steps, so the layout has 0.236 um between them, and
+0.250 um between lane 1's tag column and its column 3. The macros stand as
+follows, in um from the core's west edge, with the lower macro of every column
+at 41.04 um and the upper one at 85.20 um from the core's south edge. Runs 22
+and 23 place them alike.
 
 .. list-table::
    :header-rows: 1
@@ -1200,7 +1208,7 @@ column at 41.04 um and the upper one at 85.20 um from the core's south edge:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Gap in run 22
+   * - Gap
      - Lane 0
      - Lane 1
    * - Outer data channel
@@ -1231,22 +1239,70 @@ Every pin stays on the edge and layer of section Pins, each lane's ``sch`` and
 The sign-off configuration holds that order against the spare level's routed
 layout. The north, west and east edges keep the pitches of the released levels.
 The south edge is too short for its pitch of eight M5 tracks, so the ``cmu``
-pins take six tracks (0.288 um).
+pins take six tracks (0.288 um). The floorplan check fails a layout in which
+two south pins stand closer than 0.288 um, and the closest south pins of run
+23 are 0.288 um apart.
 
-The pin stage rounds a pitch down to whole tracks of 0.048 um, and in floating
-point 0.288 / 0.048 falls just under six. The south pins of run 22 therefore
-stand at five tracks (0.240 um), not at the specified pitch. The positions of
-that layout's pins are given in *velella-rp integration notes*, section Compact
-derivative.
+The pin stage counts a pitch in whole M5 tracks of 0.048 um with a small
+tolerance, because 0.288 / 0.048 falls just under six in floating point. A
+plain floor put the south pins of run 22 at five tracks (0.240 um). The
+positions of the pins are given in *velella-rp integration notes*, section
+Compact derivative.
 
 Clock and supply grid of the derivative
 ---------------------------------------
 
-The clock enters at the north centre and is built as in the released levels.
+The clock enters at the north centre and is built as in the released levels,
+but the back-to-back columns leave the tree no room for buffers down the middle
+of a lane. The tree therefore takes 8 levels and 33,461 um of wire, where the
+base's takes 7 and 27,136 um, and every register is clocked about 18 ps later
+(249.1 to 271.4 ps by the tree builder, against 231.0 to 253.8 ps).
+
 The ``sch`` port registers keep the bounds of section Clock insertion delay of
-the scheduler ports. As on the 1 GHz grade, each SRAM's clock buffer is fed a
-level above the nearest leaf, and hold is repaired on global routes only, to 8
-ps.
+the scheduler ports at the slow corner: an insertion delay of at most 250 ps,
+and an arrival within 55.6 ps (5% of the period) of the mean arrival of all
+registers. With the mean near 280 ps the two bounds leave a window of about
+25 ps, and the registers' own spread is about 15 ps. Their clock buffers
+(twins) are therefore sized by load and tuned on placement estimates to bring
+their registers 40 ps ahead of the mean, and each may be fed from up to three
+levels above its leaf. The grade's band, which pulls request-queue and
+response registers toward the north edge after the tree is built, is not used,
+because the registers that it moved came late again. Feeding a twin higher
+loads the upper tree and moves the mean later, to 289.5 ps in run 23, which
+narrows the window to about 16 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Own clock report, extracted, run 23
+     - Slow corner
+     - Fast corner
+     - Bound
+   * - ``sch`` port registers, earliest
+     - 234.5 ps
+     - 138.1 ps
+     - 
+   * - ``sch`` port registers, latest
+     - 249.9 ps
+     - 164.6 ps
+     - 250 ps at the slow corner
+   * - Mean arrival of all 13,348 registers
+     - 289.5 ps
+     - 181.5 ps
+     - 
+   * - Largest ``sch`` offset from the mean
+     - 55.1 ps
+     - 43.3 ps
+     - 55.6 ps
+
+The report passes with 0.1 ps to spare on the insertion delay and 0.5 ps on
+the offset from the mean. On this tree the twins' offset from the mean moved
+about 8 ps between the placement estimate and extraction, against 3 ps on the
+grade, so a small change to the placement or the tree can fail the report.
+
+As on the 1 GHz grade, each SRAM's clock buffer is fed a level above the
+nearest leaf, and hold is repaired on global routes only, to 8 ps.
 
 The supply grid has the layers, widths, pitches and roles of the released
 levels. The M7 straps, which carry the block's supply pins, are laid out for
@@ -1258,9 +1314,9 @@ grids, closer together than the V6 spacing rule allows, so no strap may lie
 across such an edge. With columns back to back, no offset clears every edge.
 The offset is therefore taken from the two columns at the core edges, which
 cannot move, and the macro stage moves every other column outward from the
-centre line by 0.108 um grid steps until its grid edges are clear. In run 22
-this moved lane 0's column 2 four steps west and lane 1's five steps east, and
-column 1 of each lane followed.
+centre line by 0.108 um grid steps until its grid edges are clear. This moves
+lane 0's column 2 four steps west and lane 1's five steps east, and column 1
+of each lane follows.
 
 Spare cells of the derivative
 -----------------------------
@@ -1287,10 +1343,49 @@ A spare flop's clock pin is on the root net ``clk``, and the tree builds it
 into a leaf with the registers around it. The nearest register's clock net is
 not used, because it can come from a clock gate. The flop takes the scan enable
 of the nearest register of its chain, and the chains are assigned as in
-section Ties and the spare flop. The route stage mends hold at the scan links
-of the spare flops to 10 ps by the global route's estimate, while the rest of
-the derivative is repaired to 8 ps. The spare-cell check holds each spare
-within 6 um of its group's planned centre, with none in use.
+section Ties and the spare flop. The spare flops' scan links keep the mask
+revision's hold margin of 10 ps after extraction, while the rest of the
+derivative is repaired to 8 ps. The route stage mends them to 12 ps by the
+global route's estimate, because links mended to 10 ps there read 9.2 ps after
+extraction. The spare-cell check holds each spare within 6 um of its group's
+planned centre, with none in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Anchor, run 23
+     - Lane 0 groups
+     - Lane 1 groups
+     - Distance of the group
+   * - Cells that write ``rt`` in X2
+     - 00, 01, 02
+     - 09, 10, 11
+     - 3.4 to 10.9 um from the nearest writer
+   * - Operand select
+     - 03, 04
+     - 12, 13
+     - 15.7 to 25.7 um from the centre
+   * - Arbiter
+     - 05, 06
+     - 14, 15
+     - 6.0 to 11.8 um from the centre
+   * - Request queue
+     - 07
+     - 16
+     - 14.7 and 8.4 um from the centre
+   * - Miss queue
+     - 08
+     - 17
+     - 29.3 and 2.2 um from the centre
+
+In run 23 the chosen tiles have a routing use of 0.32 to 0.76 in the trial
+global route, at or under the bound of 0.76 that leaves out the top tenth. The
+180 spares were placed with no cell of the layout moved, the farthest 2.21 um
+from its group's planned centre. The spare flops joined ``clk`` chains of 888
+or 889 flops. The route stage added 4 hold buffers on their links, and the
+worst link reads 15.4 ps after extraction. The spare-cell check finds 180 of
+180 spares unused, within 6 um of their centres.
 
 Sizes and margins of the derivative
 -----------------------------------
@@ -1317,12 +1412,22 @@ standard-cell area S at floorplan the starting utilization is
    * - Smallest so far (run 01)
      - 8,368 um2
      - 54.91%
-   * - ECO 3's RTL (run 22)
+   * - ECO 3's RTL (runs 22 and 23)
      - 8,396.8 um2
      - 54.98%
    * - Largest so far (run 17, the 1 GHz grade's trial)
      - 8,441 um2
      - 55.10%
+   * - Ceiling
+     - 8,596 um2
+     - 55.5%
+
+The ceiling admits the largest S that synthesis has given and about twice the
+spread seen so far (73 um2) above it, so an ordinary synthesis run passes and
+a netlist that has grown past that fails. Run 23's netlist stands 199 um2
+under it. After layout the same measure, with the clock tree, repair buffers
+and spares and without taps, fill and decaps, gives 57.56% in run 23 (9,385.6
+um2 of cells).
 
 An outline sized at 55% from S follows the netlist. The largest core that fits
 the goal on 594 rows is 239.76 um wide, so such an outline fits only while S
@@ -1359,8 +1464,8 @@ levels the inner columns stand 0.24 um apart at the centre line, half of which
      - yes
 
 At the centre the two data channels of a lane share 35.40 um, 17.70 um each
-before the columns are moved clear of the straps. Run 22 has 17.192 um outside
-and 18.164 um (lane 0) or 18.056 um (lane 1) inside.
+before the columns are moved clear of the straps. The layout has 17.192 um
+outside and 18.164 um (lane 0) or 18.056 um (lane 1) inside.
 
 Band heights
 ~~~~~~~~~~~~
