@@ -353,9 +353,10 @@ records and integration notes) and the macro and technology LEFs, for faults
 against the budgets and at the boundaries. The findings were fixed in the plan.
 The port budgets at SS and FF, the clock window and the 250 ps insertion bound,
 the IR drop on the smaller area, the south edge's pitch of 0.288 um and the
-check that keeps the released layouts were recomputed and held. Run 22 is the
-derivative's first layout, taken through detailed routing with the flow's own
-figures. Sign-off has not been run on it.
+check that keeps the released layouts were recomputed and held. Run 22 chose
+the floorplan and routed a first layout without the spare pool. Run 23 is the
+derivative's layout with its pool, routed, with the project's own checks
+passing.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +379,10 @@ figures. Sign-off has not been run on it.
        narrower data channels, or the tags in the north band with the miss
        queue moved north, which leaves a south band of about 27 um. The
        choice is made at placement and global route.
-     - run 22 (tag columns at the centre, centre channel 16.45 um, placed
-       with no overflow in the trial global route)
+     - run 22 (both arrangements placed and globally routed with no
+       overflow, the centre one kept at -31.7 ps of setup against -73.3 ps),
+       and run 23 (the centre arrangement routed with 0 violations, centre
+       channel 16.45 um)
    * - CD-2
      - serious
      - The specification sets 46% starting utilization, which at S =
@@ -389,8 +392,10 @@ figures. Sign-off has not been run on it.
        limits and in the specification for that level alone. The released
        levels and their floorplan check keep 46%, and the derivative's
        floorplan check has its own target.
-     - the floorplan and scan check (``check-floorplan``) on the
-       derivative's layout with its own utilization ceiling, not yet run
+     - ``make check-floorplan-compact`` and ``make own-checks-compact`` in
+       run 23, both passing: 54.98% at floorplan under the ceiling of 55.5%,
+       57.56% after layout, die 40,182 um2, south pins at least 0.288 um
+       apart
    * - CD-3
      - serious
      - An outline sized at 55% from the plan's S of 8,400 um2 fits the goal
@@ -401,7 +406,8 @@ figures. Sign-off has not been run on it.
      - The die is fixed at the goal on the grids (core 239.652 by 160.38 um,
        die 243.97 by 164.70 um, 40,182 um2), and the utilization follows from
        S under a ceiling.
-     - run 22 (die 40,182 um2, 54.98% at S = 8,396.8 um2)
+     - runs 22 and 23 (die 40,182 um2, 54.98% at S = 8,396.8 um2, under the
+       floorplan check's ceiling of 55.5%, which admits S up to 8,596 um2)
    * - CD-4
      - minor
      - The pool's rules anchored the X2 groups on cells of ECO 2's netlist and
@@ -412,5 +418,8 @@ figures. Sign-off has not been run on it.
      - The X2 groups anchor on the derivative's own cells that write ``rt``
        in X2, congestion is read from its trial global route after placement,
        and the spare flops' scan links keep 10 ps.
-     - the derivative's spare stage and the spare-cell check
-       (``spare-cells``) on its layout, neither run yet
+     - the spare stage and the spare-cell check in run 23, passing: X2
+       groups 3.4 to 10.9 um from the nearest writer of ``rt``, tiles at or
+       under the trial route's top tenth (0.76), links mended to 12 ps at
+       global route and 15.4 ps at worst after extraction, 180 of 180 spares
+       unused within 6 um of their centres
