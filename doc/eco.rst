@@ -722,3 +722,9 @@ The change's paths now start at the ``tstage`` registers and pass four spares
 and their wires, about 60 ps more than the old select's paths, and the design's
 worst setup path is still ECO 2's, in the rate cut (+50.1 ps at sign-off). No
 spare buffer or inverter was needed for timing.
+
+The compact derivative has ECO 3 in its RTL and a spare pool of its own, with
+none of its spares in use (*velella-rp specification*, section Spare cells of
+the derivative). A later change in metal only on the derivative takes its
+spares from that pool and not from the mask revision's. Its X2 groups stand
+3.4 to 10.9 um from the nearest cell that writes ``rt`` in X2 (run 23).
