@@ -1301,6 +1301,11 @@ the offset from the mean. On this tree the twins' offset from the mean moved
 about 8 ps between the placement estimate and extraction, against 3 ps on the
 grade, so a small change to the placement or the tree can fail the report.
 
+The sign-off of run 23 failed its clock check at the same registers. The clock
+slew at their pins reaches 74.0 ps at the typical corner against the check's
+60 ps, on 90 of 13,342 clock pins, all of them ``sch`` port registers behind
+the twins. The twins must meet that limit as well as the two bounds above.
+
 As on the 1 GHz grade, each SRAM's clock buffer is fed a level above the
 nearest leaf, and hold is repaired on global routes only, to 8 ps.
 
