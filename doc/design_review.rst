@@ -356,7 +356,9 @@ the IR drop on the smaller area, the south edge's pitch of 0.288 um and the
 check that keeps the released layouts were recomputed and held. Run 22 chose
 the floorplan and routed a first layout without the spare pool. Run 23 is the
 derivative's layout with its pool, routed, with the project's own checks
-passing.
+passing. Its sign-off passed every check but the clock slew at the ``sch``
+port registers (74.0 ps at the typical corner against 60 ps), which no finding
+below covers.
 
 .. list-table::
    :header-rows: 1
