@@ -293,6 +293,42 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 1 edge (base); 2 edges (grade)
      - 0
      - 22,218 (base); 22,174 (grade)
+   * - 22 compact derivative, tags at the centre
+     - 8,397
+     - placement; then route and a whole sign-off without the pool (all but the record passed)
+     - -31.7 (placement); +34.8 (sign-off)
+     - -419.5 (placement); 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - not measured
+   * - 22 compact derivative, tags in the north band, miss queue north
+     - 8,397
+     - placement and trial global route
+     - -73.3
+     - -3,091.4
+     - 27.0
+     - 0
+     - not run
+     - not kept
+   * - 23 compact derivative with its spare pool, first clock settings
+     - 8,397
+     - whole sign-off, failed on the clock slew at the sch port registers
+     - +13.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - not measured
+   * - 23 compact derivative, twins of BUFx4 and stronger
+     - 8,397
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +33.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - not measured
 
 Records
 -------
@@ -318,3 +354,6 @@ Records
 - Run 19: make signoff of the three revisions and the 1 GHz grade from a clean checkout
 - Run 20: the spare level and the third change in metal only
 - Run 21: make signoff of all six levels from a clean checkout
+- Run 22: the compact derivative's floorplan
+- Run 23: the compact derivative with its spare pool and its clock tree
+- Run 24: ECO 3's target run in the two simulators

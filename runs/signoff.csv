@@ -31,6 +31,22 @@ velella_rp_1g,setup_slack_ns,0.027097
 velella_rp_1g,synth_cells,48128
 velella_rp_1g,timed_endpoints,57023
 velella_rp_1g,wire_length_um,551012
+velella_rp_compact,bench_flow_events_per_kcycle,333.3
+velella_rp_compact,bench_lane_events_per_kcycle,949.5
+velella_rp_compact,bench_response_cycles,9
+velella_rp_compact,cell_area_um2,9292.34
+velella_rp_compact,core_area_um2,38435.4
+velella_rp_compact,die_area_um2,40182.2
+velella_rp_compact,excepted_endpoints,30
+velella_rp_compact,exceptions,14
+velella_rp_compact,hold_slack_ns,0.004215
+velella_rp_compact,max_delays_ns,7.511
+velella_rp_compact,period_ns,1.111
+velella_rp_compact,power_mw,105.638
+velella_rp_compact,setup_slack_ns,0.033738
+velella_rp_compact,synth_cells,47754
+velella_rp_compact,timed_endpoints,57059
+velella_rp_compact,wire_length_um,533222
 velella_rp_eco1,bench_flow_events_per_kcycle,333.3
 velella_rp_eco1,bench_lane_events_per_kcycle,950.2
 velella_rp_eco1,bench_response_cycles,9
