@@ -174,6 +174,52 @@ extraction. Own checks on the routed layout (``make own-checks-compact``), all p
 
 The hand-off views of the first layout of this run were written and read back in OpenSTA without a miss.
 
+Hold buffers
+------------
+
+Hold is repaired on global routes only, with the SRAM clocks a level up, as on the 1 GHz grade
+(``scripts/hold_buffers.py``, which counts the buffers of a hold chain by what the chain drives):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cause
+     - ECO 2 (release 1.4)
+     - Compact derivative
+   * - Scan inputs
+     - 2,131
+     - 3,195
+   * - Register data inputs
+     - 987
+     - 600
+   * - Logic
+     - 1,101
+     - 519
+   * - SRAM inputs
+     - 883
+     - 177
+   * - Output ports
+     - 9
+     - 60
+   * - Logic and scan input
+     - 8
+     - 55
+   * - Scan enable
+     - 1
+     - 0
+   * - All
+     - 5,120
+     - 4,606
+
+The SRAM clocks fed a level up take most of the SRAM inputs' buffers away, and repair on global routes only
+takes half of those on logic, as on the grade. The scan inputs take 1,064 more. The derivative's tree spreads
+its registers over 85 ps where the base's spreads them over 78 ps, and a scan link from a late register to an
+early one, whose SI hold and the 8 ps uncertainty exceed a flop's fast clock-to-output, needs a buffer. The
+``sch`` output registers, 40 ps ahead of the mean, account for the output ports' 60, because an output's minimum
+delay counts from the mean arrival. These causes were read from the counts and the clock report, not traced
+path by path.
+
 Sign-off
 --------
 
