@@ -1063,8 +1063,8 @@ modes, port names and budgets, corners, uncertainty and derates, the macro
 powers and the 3% IR limit on each rail, routing on M1 to M7 and the SLVT
 share. Its locked limits are those of the base with the slot's die area as a
 goal in place of the released die area. The figures of this section are from
-run 23, the derivative's layout with its spare pool, unless another run is
-named.
+the final layout of run 23, the derivative's layout with its spare pool, unless
+another run is named.
 
 Outline
 -------
@@ -1262,14 +1262,30 @@ The ``sch`` port registers keep the bounds of section Clock insertion delay of
 the scheduler ports at the slow corner: an insertion delay of at most 250 ps,
 and an arrival within 55.6 ps (5% of the period) of the mean arrival of all
 registers. With the mean near 280 ps the two bounds leave a window of about
-25 ps, and the registers' own spread is about 15 ps. Their clock buffers
-(twins) are therefore sized by load and tuned on placement estimates to bring
-their registers 40 ps ahead of the mean, and each may be fed from up to three
-levels above its leaf. The grade's band, which pulls request-queue and
-response registers toward the north edge after the tree is built, is not used,
-because the registers that it moved came late again. Feeding a twin higher
-loads the upper tree and moves the mean later, to 289.5 ps in run 23, which
-narrows the window to about 16 ps.
+25 ps, and the registers' own spread is 15 to 24 ps. Their clock buffers
+(twins) are therefore sized by load and then tuned on placement estimates to
+bring their registers ahead of the mean, and each may be fed from up to three
+levels above its leaf. Feeding a twin higher loads the upper tree and moves the
+mean later, which narrows the window. The grade's band, which pulls
+request-queue and response registers toward the north edge after the tree is
+built, is not used, because the registers that it moved came late again.
+
+Every twin is a BUFx4 or stronger. A weaker buffer (BUFx2) may only be a lead
+buffer between a twin and its feed, with the twin as its one load. Weak twins
+fed from high up can meet the arrival target with a slow edge at their
+registers, and the placement estimate does not show it. In the first layout
+of run 23, BUFx2 and BUFx3 twins drove up to 40 registers each. Their edge was
+estimated at 14 to 35 ps but came to 84.7 ps at the slow corner after
+extraction, and sign-off failed the clock slew at 90 ``sch`` port registers
+(74.0 ps at the typical corner against 60 ps). A level may also bound the
+twins' edge at their registers by the estimate, and the derivative bounds it
+at 55 ps. Where no choice keeps within the bound, the choice with the fastest
+edge is taken.
+
+With strong twins the offset from the mean moves about 6 ps later between the
+placement estimate and extraction, against 3 ps on the grade. The twins
+therefore aim 46 ps ahead of the mean by the estimate, for an arrival about
+40 ps ahead after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1280,31 +1296,28 @@ narrows the window to about 16 ps.
      - Fast corner
      - Bound
    * - ``sch`` port registers, earliest
-     - 234.5 ps
-     - 138.1 ps
+     - 226.0 ps
+     - 144.5 ps
      - 
    * - ``sch`` port registers, latest
-     - 249.9 ps
-     - 164.6 ps
+     - 246.9 ps
+     - 160.8 ps
      - 250 ps at the slow corner
    * - Mean arrival of all 13,348 registers
-     - 289.5 ps
-     - 181.5 ps
+     - 280.3 ps
+     - 176.0 ps
      - 
    * - Largest ``sch`` offset from the mean
-     - 55.1 ps
-     - 43.3 ps
+     - 54.3 ps
+     - 31.6 ps
      - 55.6 ps
 
-The report passes with 0.1 ps to spare on the insertion delay and 0.5 ps on
-the offset from the mean. On this tree the twins' offset from the mean moved
-about 8 ps between the placement estimate and extraction, against 3 ps on the
-grade, so a small change to the placement or the tree can fail the report.
-
-The sign-off of run 23 failed its clock check at the same registers. The clock
-slew at their pins reaches 74.0 ps at the typical corner against the check's
-60 ps, on 90 of 13,342 clock pins, all of them ``sch`` port registers behind
-the twins. The twins must meet that limit as well as the two bounds above.
+The report passes with 3.1 ps to spare on the insertion delay and 1.3 ps on
+the offset from the mean. These margins are thin, so a change to the
+derivative's netlist, placement or tree must be judged again by the own clock
+report. The worst register clock edge of the layout is 40.5 ps at the slow
+corner. The sign-off figures of the derivative are given in *velella-rp
+integration notes*, section Compact derivative.
 
 As on the 1 GHz grade, each SRAM's clock buffer is fed a level above the
 nearest leaf, and hold is repaired on global routes only, to 8 ps.
@@ -1389,7 +1402,7 @@ global route, at or under the bound of 0.76 that leaves out the top tenth. The
 180 spares were placed with no cell of the layout moved, the farthest 2.21 um
 from its group's planned centre. The spare flops joined ``clk`` chains of 888
 or 889 flops. The route stage added 4 hold buffers on their links, and the
-worst link reads 15.4 ps after extraction. The spare-cell check finds 180 of
+worst link reads 15.7 ps after extraction. The spare-cell check finds 180 of
 180 spares unused, within 6 um of their centres.
 
 Sizes and margins of the derivative
@@ -1431,7 +1444,7 @@ The ceiling admits the largest S that synthesis has given and about twice the
 spread seen so far (73 um2) above it, so an ordinary synthesis run passes and
 a netlist that has grown past that fails. Run 23's netlist stands 199 um2
 under it. After layout the same measure, with the clock tree, repair buffers
-and spares and without taps, fill and decaps, gives 57.56% in run 23 (9,385.6
+and spares and without taps, fill and decaps, gives 57.31% in run 23 (9,292.3
 um2 of cells).
 
 An outline sized at 55% from S follows the netlist. The largest core that fits
