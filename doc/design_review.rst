@@ -356,9 +356,13 @@ the IR drop on the smaller area, the south edge's pitch of 0.288 um and the
 check that keeps the released layouts were recomputed and held. Run 22 chose
 the floorplan and routed a first layout without the spare pool. Run 23 is the
 derivative's layout with its pool, routed, with the project's own checks
-passing. Its sign-off passed every check but the clock slew at the ``sch``
-port registers (74.0 ps at the typical corner against 60 ps), which no finding
-below covers.
+passing. Its final layout gives SIGNOFF PASS from the development build, and
+its clean sign-off and release are still to run. The first layout of run 23
+failed the clock slew at the ``sch`` port registers (74.0 ps at the typical
+corner against 60 ps), which no finding below covers. That failure changed
+the rules for the twins of those registers but not the plan's architecture
+(*velella-rp specification*, section Clock and supply grid of the
+derivative).
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,7 @@ below covers.
        floorplan check has its own target.
      - ``make check-floorplan-compact`` and ``make own-checks-compact`` in
        run 23, both passing: 54.98% at floorplan under the ceiling of 55.5%,
-       57.56% after layout, die 40,182 um2, south pins at least 0.288 um
+       57.31% after layout, die 40,182 um2, south pins at least 0.288 um
        apart
    * - CD-3
      - serious
@@ -423,5 +427,5 @@ below covers.
      - the spare stage and the spare-cell check in run 23, passing: X2
        groups 3.4 to 10.9 um from the nearest writer of ``rt``, tiles at or
        under the trial route's top tenth (0.76), links mended to 12 ps at
-       global route and 15.4 ps at worst after extraction, 180 of 180 spares
+       global route and 15.7 ps at worst after extraction, 180 of 180 spares
        unused within 6 um of their centres
