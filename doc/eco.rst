@@ -726,5 +726,8 @@ spare buffer or inverter was needed for timing.
 The compact derivative has ECO 3 in its RTL and a spare pool of its own, with
 none of its spares in use (*velella-rp specification*, section Spare cells of
 the derivative). A later change in metal only on the derivative takes its
-spares from that pool and not from the mask revision's. Its X2 groups stand
-3.4 to 10.9 um from the nearest cell that writes ``rt`` in X2 (run 23).
+spares from that pool and not from the mask revision's. In the final layout
+of run 23, which passes sign-off from the development build, its X2 groups
+stand 3.4 to 10.9 um from the nearest cell that writes ``rt`` in X2, and the
+spare flops' scan links have at least 15.7 ps of hold slack after extraction.
+The derivative's clean sign-off is still to run.
