@@ -22,9 +22,9 @@ set south_pin_pitch 0.288
 # The back-to-back columns leave the tree no room for buffers down the middle of a lane, so it takes 8 levels
 # and 33,500 um of wire where the base takes 7 and 27,100 um, and every register is clocked about 18 ps later.
 # The sch port registers then have a window of about 25 ps between 55.6 ps ahead of the mean and 250 ps. With
-# the base's one BUFx8 twin a leaf they came at 251.5 ps and 60.6 ps from the mean. Twins sized by load and
-# tuned ahead of the mean, as on the grade, need a third level above their leaf. Registers pulled into a band
-# after the tree came late again, so there is no band. Weak twins fed from high up met the target with a 74 ps
+# the base's one BUFx8 twin a leaf they came at 251.5 ps and 60.6 ps from the mean. Twins are sized by load and
+# tuned ahead of the mean as on the grade, and may be fed from a third level above their leaf, which weak twins
+# took. Registers pulled into a band after the tree came late again, so there is no band. Weak twins fed from high up met the target with a 74 ps
 # edge at TT against sign-off's 60 ps, so only a lead buffer, with one load, may be weak. The twins' offset
 # from the mean moved about 6 ps later from the placement estimate to extraction, so they aim 46 ps ahead for
 # an arrival 40 ps ahead.

@@ -130,7 +130,8 @@ the routed layout (slow corner, extracted).
 
 The twins are tuned on placement estimates, and on this tree their offset from the mean moved 6 to 10 ps
 later between the estimate and extraction, against 3 ps on the grade. Registers pulled into the band after the
-tree came late again, so the band was dropped, and the twins needed a third level above their leaf. Two runs
+tree came late again, so the band was dropped, and weak twins were taken from a third level above their leaf
+(the final layout feeds every twin from the second). Two runs
 with the SRAM clocks fed at their own level instead of a level up gave 250.5 ps and 58.7 ps from the mean, and
 one with larger sink clusters gave a tree of 9 levels and 259.8 ps, all fails.
 
