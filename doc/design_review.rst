@@ -356,8 +356,9 @@ the IR drop on the smaller area, the south edge's pitch of 0.288 um and the
 check that keeps the released layouts were recomputed and held. Run 22 chose
 the floorplan and routed a first layout without the spare pool. Run 23 is the
 derivative's layout with its pool, routed, with the project's own checks
-passing. Its final layout gives SIGNOFF PASS from the development build, and
-its clean sign-off and release are still to run. The first layout of run 23
+passing. Its final layout gives SIGNOFF PASS from the development build and
+again in the clean ``make signoff`` of all seven levels (run 25). Its release
+runs are still to run. The first layout of run 23
 failed the clock slew at the ``sch`` port registers (74.0 ps at the typical
 corner against 60 ps), which no finding below covers. That failure changed
 the rules for the twins of those registers but not the plan's architecture

@@ -730,4 +730,5 @@ spares from that pool and not from the mask revision's. In the final layout
 of run 23, which passes sign-off from the development build, its X2 groups
 stand 3.4 to 10.9 um from the nearest cell that writes ``rt`` in X2, and the
 spare flops' scan links have at least 15.7 ps of hold slack after extraction.
-The derivative's clean sign-off is still to run.
+The clean ``make signoff`` of run 25 rebuilt that layout byte for byte and
+gave SIGNOFF PASS.
