@@ -199,25 +199,34 @@ module velella_rp_tb;
 
   // random numbers, the same on every simulator
 
-  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  // The helpers are static class methods because Verilator inlines module functions and, where a
+  // call stands inside an expression, can lose its result; it always calls a class method. The
+  // let declarations keep the old names, so every call site and the order of draws stay as they were.
+  class random_source;
+    static longint unsigned state = 64'h9E37_79B9_7F4A_7C15;
 
-  function automatic int unsigned random_below(int unsigned bound);
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    if (bound == 0) begin
-      return 0;
-    end
-    return int'(random_state % bound);
-  endfunction
+    static function int unsigned below(int unsigned bound);
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      if (bound == 0) begin
+        return 0;
+      end
+      return int'(state % bound);
+    endfunction
 
-  function automatic int random_range(int low, int high);
-    return low + int'(random_below(high - low + 1));
-  endfunction
+    static function int range(int low, int high);
+      return low + int'(below(high - low + 1));
+    endfunction
 
-  function automatic bit chance(int percent);
-    return random_below(100) < percent;
-  endfunction
+    static function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  let random_below(bound) = random_source::below(bound);
+  let random_range(low, high) = random_source::range(low, high);
+  let chance(percent) = random_source::chance(percent);
 
   // timebase models, one for each reset synchronizer depth from 2 to 5, because the
   // bench cannot see at which tb_clk edge the accumulator starts
@@ -616,11 +625,15 @@ module velella_rp_tb;
   // a malformed packet gets one header with status 2
   function automatic cfg_packet cfg_bad_packet(logic [7:0] opcode, logic [15:0] register, int length);
     cfg_packet packet;
+    int unsigned upper;
+    int unsigned lower;
     packet = new();
     packet.words.push_back({opcode, cfg_sequence, 32'h0, register});
     packet.lasts.push_back(length == 1);
     for (int i = 1; i < length; i++) begin
-      packet.words.push_back({random_below(1 << 30), random_below(1 << 30)});
+      upper = random_below(1 << 30);
+      lower = random_below(1 << 30);
+      packet.words.push_back({upper, lower});
       packet.lasts.push_back(i == length - 1);
     end
     packet.answer.header = response_header(opcode, cfg_sequence, 8'd2, register);
@@ -1348,6 +1361,23 @@ module velella_rp_tb;
     cmu_ready_percent[lane] = ready_percent;
   endtask
 
+  task automatic random_knobs(int lane);
+    int request_gap;
+    int cnp_gap_value;
+    int fill_gap_value;
+    int delay_low;
+    int delay_high;
+    int ready_percent;
+
+    request_gap = random_range(0, 50);
+    cnp_gap_value = random_range(0, 70);
+    fill_gap_value = random_range(0, 50);
+    delay_low = random_range(1, 10);
+    delay_high = random_range(20, 300);
+    ready_percent = random_range(40, 100);
+    set_lane_knobs(lane, request_gap, cnp_gap_value, fill_gap_value, delay_low, delay_high, ready_percent);
+  endtask
+
   task automatic quiet_knobs();
     for (int lane = 0; lane < LANES; lane++) begin
       set_lane_knobs(lane, 0, 0, 0, 2, 12, 100);
@@ -1671,7 +1701,8 @@ module velella_rp_tb;
         continue;
       end
       if (sch_queue[lane].size() < 3 && chance(traffic_request_percent)) begin
-        send_request(lane, pool[lane][random_below(pool[lane].size())], packet_bytes());
+        flow = pool[lane][random_below(pool[lane].size())];
+        send_request(lane, flow, packet_bytes());
       end
       if (cnp_queue[lane].size() < 2 && chance(traffic_cnp_percent)) begin
         flow = pool[lane][random_below(pool[lane].size())];
@@ -1684,6 +1715,7 @@ module velella_rp_tb;
   endfunction
 
   always @(negedge clk) begin
+    #0;
     if (traffic_on) begin
       offer_traffic();
     end
@@ -2222,6 +2254,10 @@ module velella_rp_tb;
   // tb_rst_n alone, with traffic running
   task automatic test_tb_reset();
     logic [23:0] slow;
+    int rate;
+    int alpha;
+    int credit;
+    int since;
     int grants_before;
     int hold_grants;
 
@@ -2231,8 +2267,11 @@ module velella_rp_tb;
       set_lane_knobs(lane, 10, 30, 10, 2, 60, 100);
       make_pool(lane, 16, 6);
       for (int i = 0; i < pool[lane].size(); i++) begin
-        preset(lane, pool[lane][i], plain_context(random_range(500, 4000), 4000, random_below(65536),
-                                                  random_below(20000), random_below(4)));
+        rate = random_range(500, 4000);
+        alpha = random_below(65536);
+        credit = random_below(20000);
+        since = random_below(4);
+        preset(lane, pool[lane][i], plain_context(rate, 4000, alpha, credit, since));
       end
     end
     slow = {16'h0ABC, 8'd99};
@@ -2308,6 +2347,10 @@ module velella_rp_tb;
   // management packets, registers and counters
   task automatic test_config();
     context_t seen;
+    int unsigned upper;
+    int unsigned lower;
+    int unsigned counter_lane;
+    int unsigned counter_index;
     logic [63:0] value;
     logic [63:0] again;
     logic [15:0] register;
@@ -2346,7 +2389,9 @@ module velella_rp_tb;
     for (int r = 16'h0010; r <= 16'h0019; r++) begin
       cfg_write(16'(r), 64'hFFFF_FFFF_FFFF_FFFF);
       cfg_read(16'(r));
-      cfg_write(16'(r), {random_below(1 << 30), random_below(1 << 30)});
+      upper = random_below(1 << 30);
+      lower = random_below(1 << 30);
+      cfg_write(16'(r), {upper, lower});
       cfg_read(16'(r));
     end
     cfg_wait();
@@ -2424,7 +2469,11 @@ module velella_rp_tb;
         0: random_parameter_write();
         1: cfg_read(16'(random_range(16'h0010, 16'h0019)));
         2: counters_read(random_below(2));
-        default: cfg_read(16'(16'h0100 + 16 * random_below(2) + random_below(6)));
+        default: begin
+          counter_lane = random_below(2);
+          counter_index = random_below(6);
+          cfg_read(16'(16'h0100 + 16 * counter_lane + counter_index));
+        end
       endcase
       wait_cycles(random_range(0, 60));
     end
@@ -3304,12 +3353,18 @@ module velella_rp_tb;
   // random mix of every event kind, misses and backpressure; the pools overfill their sets,
   // and the lanes are drained now and then so that every flow is written back and checked
   task automatic test_random();
+    int sets;
+    int per_set;
+    int first_set;
+
     run_limit = 300000;
     power_up();
     for (int lane = 0; lane < LANES; lane++) begin
-      set_lane_knobs(lane, random_range(0, 50), random_range(0, 70), random_range(0, 50),
-                     random_range(1, 10), random_range(20, 300), random_range(40, 100));
-      make_pool(lane, random_range(8, 40), random_range(5, 7), random_below(200), 1);
+      random_knobs(lane);
+      sets = random_range(8, 40);
+      per_set = random_range(5, 7);
+      first_set = random_below(200);
+      make_pool(lane, sets, per_set, first_set, 1);
     end
     cfg_gap = random_range(0, 40);
     cfg_out_ready_percent = random_range(30, 100);
@@ -3348,8 +3403,7 @@ module velella_rp_tb;
         quiet_knobs();
         evict(1'b1);
         for (int lane = 0; lane < LANES; lane++) begin
-          set_lane_knobs(lane, random_range(0, 50), random_range(0, 70), random_range(0, 50),
-                         random_range(1, 10), random_range(20, 300), random_range(40, 100));
+          random_knobs(lane);
         end
         traffic_on = 1'b1;
       end
@@ -3366,8 +3420,8 @@ module velella_rp_tb;
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin
-        random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
-        void'(random_below(1));
+        random_source::state = random_source::state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+        void'(random_source::below(1));
       end
     end
     debug = $test$plusargs("debug");
