@@ -1,11 +1,13 @@
 #!/bin/sh
-# usage: tools/bench_agree.sh OUT_DIR PLUSARGS (from the folder of a design.json)
+# usage: tools/bench_agree.sh OUT_DIR [PLUSARGS] (from the folder of a design.json)
+# Runs every bench run of the design description (or only PLUSARGS) in the project's simulator as
+# tools/bench.sh runs it and in Verilator with the sign-off bench's options, and compares their outcomes.
 set -u
 
 out=$1
-plusargs=$2
+only=${2:-}
+jobs=${BENCH_AGREE_JOBS:-4}
 mkdir -p "$out"
-name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
 
 top=$(python3 scripts/design_json.py bench.top)
 period=$(python3 scripts/design_json.py period_ns)
@@ -20,21 +22,18 @@ for define in $(python3 scripts/design_json.py defines) $(python3 scripts/design
   defines="$defines -D$define"
 done
 files="$(python3 scripts/design_json.py files) $(python3 scripts/design_json.py bench.files)"
-
-# the simulator as tools/bench.sh runs it
-poppy_options="$includes $defines"
-if [ -n "$timescale" ]; then
-  poppy_options="$poppy_options --timescale $timescale"
+if [ -n "$only" ]; then
+  echo "$only" > "$out/runs.txt"
+else
+  python3 scripts/design_json.py bench.plusargs > "$out/runs.txt"
 fi
-timeout 300 poppy sim $poppy_options $files --top "$top" $plusargs +period_ns=$period --seed 1 \
-  < /dev/null > "$out/poppy.log" 2>&1
-echo "poppy sim exit $?" >> "$out/poppy.log"
+test -s "$out/runs.txt" || { echo "bench-agree: FAIL, no bench run to compare"; exit 1; }
 
 # Verilator with the bench's options, as the sign-off bench builds it. The C++ is compiled without
 # optimization to keep the build near a minute; Verilator's own passes keep their default level.
 rm -rf "$out/verilator"
-timeout 600 verilator --binary --timing --timescale "${timescale:-1ns/1ps}" -Wno-fatal -Wno-lint -Wno-style \
-  $includes $defines -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+timeout 900 verilator --binary --timing --timescale "${timescale:-1ns/1ps}" -Wno-fatal -Wno-lint -Wno-style \
+  $includes $defines -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --Mdir "$out/verilator" --top-module "$top" -o bench $files > "$out/verilator_build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$out/verilator/bench" ]; then
@@ -42,30 +41,74 @@ if [ $status -ne 0 ] || [ ! -x "$out/verilator/bench" ]; then
   echo "bench-agree: FAIL, the Verilator build ended with exit $status"
   exit 1
 fi
-timeout 300 "$out/verilator/bench" $plusargs +period_ns=$period < /dev/null > "$out/verilator.log" 2>&1
-echo "verilator exit $?" >> "$out/verilator.log"
 
-# outcome: the bench's verdict and its summary lines
+# one run in both simulators; arguments: run name, plusargs
+run_both() {
+  name=$1
+  plusargs=$2
+  poppy_options="$includes $defines"
+  if [ -n "$timescale" ]; then
+    poppy_options="$poppy_options --timescale $timescale"
+  fi
+  timeout 600 poppy sim $poppy_options $files --top "$top" $plusargs +period_ns=$period --seed 1 \
+    < /dev/null > "$out/$name.poppy.log" 2>&1
+  echo "poppy sim exit $?" >> "$out/$name.poppy.log"
+  timeout 600 "$out/verilator/bench" $plusargs +period_ns=$period < /dev/null > "$out/$name.verilator.log" 2>&1
+  echo "verilator exit $?" >> "$out/$name.verilator.log"
+}
+
+# outcome: the bench's verdict and its summary lines; argument: log
 outcome() {
   grep -E '^(BENCH (PASS|FAIL)|lane [0-9]+: [0-9]+ responses \([0-9]+ granted\)|[0-9]+ cycles, |lane [0-9]+: [0-9]+ timer events)' "$1"
-  grep -E '^(poppy sim|verilator) exit ' "$1"
+  grep -E '^(poppy sim|verilator) exit ' "$1" | sed -E 's/^(poppy sim|verilator) exit/simulator exit/'
 }
-outcome "$out/poppy.log" | sed 's/^poppy sim exit/simulator exit/' > "$out/poppy.outcome"
-outcome "$out/verilator.log" | sed 's/^verilator exit/simulator exit/' > "$out/verilator.outcome"
 
-for simulator in poppy verilator; do
-  if ! grep -q '^BENCH PASS' "$out/$simulator.outcome" || grep -q '^BENCH FAIL' "$out/$simulator.outcome" \
-     || ! grep -q '^simulator exit 0$' "$out/$simulator.outcome" || ! grep -q ' responses (' "$out/$simulator.outcome"; then
-    tail -n 20 "$out/$simulator.log"
-    echo "bench-agree: FAIL, the $simulator run of $name gives no passing summary (see $out/$simulator.log)"
-    exit 1
+# the runs, at most $jobs at a time
+running=0
+while IFS= read -r plusargs; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/ /,/g')
+  run_both "$name" "$plusargs" &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait
+    running=0
   fi
-done
+done < "$out/runs.txt"
+wait
 
-if ! cmp -s "$out/poppy.outcome" "$out/verilator.outcome"; then
-  diff "$out/poppy.outcome" "$out/verilator.outcome" | sed 's/^< /simulator: /; s/^> /sign-off:  /' | grep -E '^(simulator|sign-off):'
-  echo "bench-agree: FAIL, the simulators reach different outcomes in $name"
-  exit 1
-fi
-sed 's/^/both: /' "$out/poppy.outcome"
-echo "bench-agree: PASS, both simulators reach the same outcome in $name"
+agreed=0
+failed=0
+while IFS= read -r plusargs; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/ /,/g')
+  run_failed=0
+  for simulator in poppy verilator; do
+    log="$out/$name.$simulator.log"
+    if [ ! -f "$log" ]; then
+      echo "bench-agree: FAIL, the $simulator run of $name left no log"
+      run_failed=1
+      continue
+    fi
+    outcome "$log" > "$out/$name.$simulator.outcome"
+    if ! grep -q '^BENCH PASS' "$out/$name.$simulator.outcome" || grep -q '^BENCH FAIL' "$out/$name.$simulator.outcome" \
+       || ! grep -q '^simulator exit 0$' "$out/$name.$simulator.outcome" || ! grep -q ' responses (' "$out/$name.$simulator.outcome"; then
+      tail -n 5 "$log"
+      echo "bench-agree: FAIL, the $simulator run of $name gives no passing summary (see $log)"
+      run_failed=1
+    fi
+  done
+  if [ $run_failed -eq 0 ] && ! cmp -s "$out/$name.poppy.outcome" "$out/$name.verilator.outcome"; then
+    diff "$out/$name.poppy.outcome" "$out/$name.verilator.outcome" | sed 's/^< /simulator: /; s/^> /sign-off:  /' \
+      | grep -E '^(simulator|sign-off):'
+    echo "bench-agree: FAIL, the simulators reach different outcomes in $name"
+    run_failed=1
+  fi
+  if [ $run_failed -eq 0 ]; then
+    grep -E ' responses \(' "$out/$name.poppy.outcome" | sed "s/^/both: $name: /"
+    agreed=$((agreed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done < "$out/runs.txt"
+
+echo "bench-agree: $agreed runs agree, $failed differ or failed"
+test $failed -eq 0 && test $agreed -gt 0
