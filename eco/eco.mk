@@ -117,7 +117,7 @@ $(BUILD)/$(1)/patch_proved: $(BUILD)/$(1)/patched.v
 ifneq ($(ECO_METAL_$(1)),1)
 # the change made on the routed database
 $(BUILD)/$(1)/pd/final.odb $(BUILD)/$(1)/pd/final.def $(BUILD)/$(1)/pd/final.spef &: $(ECO_START_$(1)).odb \
-    $(BUILD)/$(1)/patch.txt $(BUILD)/$(1)/patch_proved flow/eco.tcl $(PD_COMMON) $(PD_TIMING)
+    $(BUILD)/$(1)/patch.txt $(BUILD)/$(1)/patch_proved flow/eco.tcl flow/eco_common.tcl $(PD_COMMON) $(PD_TIMING)
 	mkdir -p $(BUILD)/$(1)/pd
 	PD_BUILD=$(BUILD)/$(1)/pd PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) ECO_START=$(ECO_START_$(1)).odb \
 	ECO_PATCH=$(BUILD)/$(1)/patch.txt ECO_PREFIX=$(1)_ ECO_CHAINS=$(dir $(ECO_START_$(1)))scan_chains.tsv TMPDIR=/tmp \
@@ -162,7 +162,7 @@ SCAN_CASE_CHAINS := $(PD_DIR)/scan_chains.tsv
 
 # The base is read, never built, so that this case leaves its folder alone.
 $(SCAN_CASE_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SCAN_CASE_START).odb $(SCAN_CASE_START).def $(SCAN_CASE_CHAINS) tests/cases/eco_scan_patch.tcl flow/eco.tcl $(PD_COMMON) $(PD_TIMING),$(PNR_VERSION))
+	$(call content_stamp,$(SCAN_CASE_START).odb $(SCAN_CASE_START).def $(SCAN_CASE_CHAINS) tests/cases/eco_scan_patch.tcl flow/eco.tcl flow/eco_common.tcl $(PD_COMMON) $(PD_TIMING),$(PNR_VERSION))
 
 $(SCAN_CASE_DIR)/patch.txt: $(SCAN_CASE_DIR)/inputs.sha256
 	SCAN_CASE_START=$(SCAN_CASE_START).odb SCAN_CASE_CHAINS=$(SCAN_CASE_CHAINS) SCAN_CASE_PATCH=$@ TMPDIR=/tmp \
@@ -273,26 +273,65 @@ eco-scan-case-hold:
 .PHONY: eco-scan-case eco-scan-case-fails eco-scan-case-stale eco-scan-case-chains eco-scan-case-hold
 include eco/spare.mk
 
-# ECO 3's target run must reach the same outcome in the project's simulator and in the simulator of the
-# sign-off bench: the same verdict, grant counts and cycles.
+# Every bench run of the design and of ECO 3 (11 and 12 runs, the seeded random runs included) must reach the
+# same outcome in the project's simulator and in the simulator of the sign-off bench: the same verdict, responses
+# and grants per lane, timer lines and cycles. BENCH_AGREE_RUN limits both to one run.
+BENCH_AGREE_BASE ?= .
 BENCH_AGREE_SOURCES ?= $(BUILD)/eco3
-BENCH_AGREE_RUN := +test=target
+BENCH_AGREE_RUN ?=
 BENCH_AGREE_DIR ?= $(BUILD)/checks/bench_agree
 
 bench-agree: $(BUILD)/eco3/sources.done tools/bench_agree.sh
-	cd $(BENCH_AGREE_SOURCES) && TMPDIR=/tmp sh $(CURDIR)/tools/bench_agree.sh $(abspath $(BENCH_AGREE_DIR)) "$(BENCH_AGREE_RUN)"
+	@failed=""; \
+	echo "== the design's runs"; \
+	(cd $(BENCH_AGREE_BASE) && TMPDIR=/tmp sh $(CURDIR)/tools/bench_agree.sh $(abspath $(BENCH_AGREE_DIR))/design "$(BENCH_AGREE_RUN)") \
+	  || failed="$$failed design"; \
+	echo "== ECO 3's runs"; \
+	(cd $(BENCH_AGREE_SOURCES) && TMPDIR=/tmp sh $(CURDIR)/tools/bench_agree.sh $(abspath $(BENCH_AGREE_DIR))/eco3 "$(BENCH_AGREE_RUN)") \
+	  || failed="$$failed eco3"; \
+	if [ -n "$$failed" ]; then echo "bench-agree: FAIL in$$failed"; exit 1; fi; \
+	echo "bench-agree: PASS, every run of both design descriptions ends alike in both simulators"
 
-# The released ECO 3 bench draws its contexts through a random helper whose results the sign-off simulator
-# loses, so the check must fail on it with a difference in the summary, not with a crash or a missing line.
+# ECO 3's target run alone, for CI
+bench-agree-target: $(BUILD)/eco3/sources.done tools/bench_agree.sh
+	cd $(BUILD)/eco3 && TMPDIR=/tmp sh $(CURDIR)/tools/bench_agree.sh $(abspath $(BUILD)/checks/bench_agree_target) "+test=target"
+
+# Release 1.5's bench drew its contexts through a random helper whose results the sign-off simulator loses, so
+# the check must fail on it with a difference in the summary, not with a crash or a missing line. The copy is
+# made by taking the bench change of release 1.6 back out of tb/ and ECO 3's bench patch, then applying the ECO
+# patches as for ECO 3.
+BENCH_CHANGE := tests/cases/bench_change_1_6.patch
 BENCH_AGREE_OLD := $(BUILD)/checks/bench_agree_old
 
-bench-agree-fails: $(BUILD)/eco3/sources.done tools/bench_agree.sh
-	@mkdir -p $(BENCH_AGREE_OLD)
-	@if $(MAKE) --no-print-directory bench-agree BENCH_AGREE_SOURCES=$(BUILD)/eco3 BENCH_AGREE_DIR=$(BENCH_AGREE_OLD)/run \
+$(BENCH_AGREE_OLD)/eco3/sources.done: $(ECO_SOURCES) $(ECO_PATCHES_eco3) $(BENCH_CHANGE) designs/$(TOP)_eco3.json
+	rm -rf $(BENCH_AGREE_OLD)/eco3 $(BENCH_AGREE_OLD)/release
+	mkdir -p $(BENCH_AGREE_OLD)/eco3 $(BENCH_AGREE_OLD)/release
+	cp -r rtl tb eco $(BENCH_AGREE_OLD)/release/
+	patch -R --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(BENCH_AGREE_OLD)/release -i $(CURDIR)/$(BENCH_CHANGE)
+	cp -r $(BENCH_AGREE_OLD)/release/rtl $(BENCH_AGREE_OLD)/release/tb $(BENCH_AGREE_OLD)/eco3/
+	for patch in $(ECO_PATCHES_eco3); do \
+	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(BENCH_AGREE_OLD)/eco3 -i $(abspath $(BENCH_AGREE_OLD))/release/$$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; text = open(sys.argv[1]).read(); print(text.replace(sys.argv[2] + "/", ""), end="")' \
+	  designs/$(TOP)_eco3.json $(BUILD)/eco3 > $(BENCH_AGREE_OLD)/eco3/design.json
+	ln -sfn $(CURDIR)/scripts $(BENCH_AGREE_OLD)/eco3/scripts
+	touch $@
+
+bench-agree-fails: $(BENCH_AGREE_OLD)/eco3/sources.done tools/bench_agree.sh
+	@if grep -q 'random_source::below' $(BENCH_AGREE_OLD)/eco3/tb/velella_rp_tb.sv; then \
+	  echo "the copy holds the changed bench, not release 1.5's"; exit 1; fi
+	@if (cd $(BENCH_AGREE_OLD)/eco3 && TMPDIR=/tmp sh $(CURDIR)/tools/bench_agree.sh $(abspath $(BENCH_AGREE_OLD))/run "+test=target") \
 	    > $(BENCH_AGREE_OLD)/check.txt 2>&1; then \
-	  cat $(BENCH_AGREE_OLD)/check.txt; echo "the check passed the released bench"; exit 1; fi
+	  cat $(BENCH_AGREE_OLD)/check.txt; echo "the check passed release 1.5's bench"; exit 1; fi
 	grep -E '^(simulator|sign-off):|^bench-agree:' $(BENCH_AGREE_OLD)/check.txt
 	grep -q '^bench-agree: FAIL, the simulators reach different outcomes' $(BENCH_AGREE_OLD)/check.txt
-	@echo "bench-agree-fails: the disagreement of the released bench was found"
+	@echo "bench-agree-fails: the disagreement of release 1.5's bench was found"
 
-.PHONY: bench-agree bench-agree-fails
+# the bench change of release 1.6 as a patch, generated from the history of the repository
+bench-change-patch:
+	{ echo "Generated by 'make bench-change-patch' (git diff of tb/velella_rp_tb.sv and eco/eco3_bench.patch from"; \
+	  echo "release 1.5, commit 348bac2, to the bench change of release 1.6, commit b398839). Applied in reverse by"; \
+	  echo "make bench-agree-fails to rebuild release 1.5's bench."; echo; \
+	  git diff 348bac2 b398839 -- tb/velella_rp_tb.sv eco/eco3_bench.patch; } > $(BENCH_CHANGE)
+
+.PHONY: bench-agree bench-agree-target bench-agree-fails bench-change-patch
