@@ -14,7 +14,7 @@ $(SPARE_DIR)/plan.txt $(SPARE_DIR)/spares.tsv &: $(SPARE_START).def $(BUILD)/eco
 	cat $(SPARE_DIR)/plan.log
 
 $(SPARE_PD)/final.odb $(SPARE_PD)/final.def $(SPARE_PD)/final.spef &: $(SPARE_START).odb $(SPARE_DIR)/plan.txt \
-    flow/eco.tcl $(PD_COMMON) $(PD_TIMING)
+    flow/eco.tcl flow/eco_common.tcl $(PD_COMMON) $(PD_TIMING)
 	mkdir -p $(SPARE_PD)
 	PD_BUILD=$(SPARE_PD) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) ECO_START=$(SPARE_START).odb \
 	ECO_PATCH=$(SPARE_DIR)/plan.txt ECO_PREFIX=pool_ ECO_CHAINS=$(dir $(SPARE_START))scan_chains.tsv ECO_HOLD_MARGIN=10 TMPDIR=/tmp \
@@ -51,7 +51,7 @@ $(ECO3_DIR)/metal.txt $(ECO3_DIR)/spares_used.txt &: $(ECO3_DIR)/patch.txt $(ECO
 	cat $(ECO3_DIR)/metal.log
 
 $(ECO3_PD)/final.odb $(ECO3_PD)/final.def $(ECO3_PD)/final.spef &: $(SPARE_PD)/final.odb $(SPARE_PD)/final.spef \
-    $(ECO3_DIR)/metal.txt flow/eco_metal.tcl flow/eco_timing.tcl $(PD_COMMON) $(PD_TIMING)
+    $(ECO3_DIR)/metal.txt flow/eco_metal.tcl flow/eco_common.tcl flow/eco_timing.tcl $(PD_COMMON) $(PD_TIMING)
 	mkdir -p $(ECO3_PD)
 	cp $(SPARE_PD)/scan_chains.tsv $(ECO3_PD)/scan_chains.tsv
 	PD_BUILD=$(ECO3_PD) PD_SDC=$(PD_SDC) PD_SHIFT_SDC=$(PD_SHIFT_SDC) ECO_START=$(SPARE_PD)/final.odb \

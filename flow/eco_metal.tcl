@@ -1,41 +1,5 @@
-source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/timing.tcl
-source $flow_dir/scan.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 source $flow_dir/eco_timing.tcl
-read_corner_libraries
-read_db $::env(ECO_START)
-
-set ::clock_tree_built 1
-read_modes
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "the patch names $name, which the layout does not hold"
-  }
-  return $inst
-}
-
-# a net of the patch: an added net by name, an input port, or the net that an old cell's output drives
-proc patch_net {kind cell pin net} {
-  set block [ord::get_db_block]
-  if {$kind eq "new"} {
-    set found [$block findNet $net]
-  } elseif {$cell eq "-"} {
-    set found [[$block findBTerm $pin] getNet]
-  } else {
-    set found [[[find_inst $cell] findITerm $pin] getNet]
-  }
-  if {$found eq "NULL"} {
-    error "no net for $kind $cell $pin $net"
-  }
-  return $found
-}
 
 # the start's cells, places and masters, and its timing at the pins that the patch will reach
 read_final_parasitics $::env(ECO_START_SPEF)
