@@ -83,32 +83,36 @@ supply-pins-fails:
 	grep -q '^FAIL VDD: 1 shapes of the reference are missing and 1 are new' $(SUPPLY_BAD)/check.txt
 	@echo "supply-pins-fails: the moved strap was found"
 
-# The released levels stay as released: their final DEFs must be those of release 1.4 (run 21).
-RELEASED_LEVELS := base eco1 eco2 1g spare eco3
+# The released levels stay as released: their final DEFs must be those of release 1.5 (run 26). The six levels
+# of release 1.4 are unchanged since run 21.
+RELEASED_LEVELS := base eco1 eco2 1g spare eco3 compact
 RELEASED_DEF_base := 4009f295192ba6848ae4d92b82705f397028c0cb123de3beaac0bee0e0ae501d
 RELEASED_DEF_eco1 := c9fd4b57f0be858b9c0763e687e3ebaf64ed4a914be2c659853af63d51634bab
 RELEASED_DEF_eco2 := 52e9aefb270426410b37dcd6bfe1b1d1cb4f15ecadb594521aafc9350dce6835
 RELEASED_DEF_1g := 69656ecd88716e3e7bfe3588c48744b6cb3b9a5c14354677804a05a951f92e94
 RELEASED_DEF_spare := c1dbb0ef7b6efea86b36285c57237635d785c86d4669cf75443cbe78227eb11e
 RELEASED_DEF_eco3 := 202e902c5cab8fbcd48fe6b812e45e936eaa2cd44fd009f707a369204d387275
+RELEASED_DEF_compact := 71c08780efa46b2089d49329a898eaacd3a4d66711e7f141d64a6a7543400d37
 RELEASED_LAYOUT_base ?= $(PD_DIR)/final.def
 RELEASED_LAYOUT_eco1 ?= $(BUILD)/eco1/pd/final.def
 RELEASED_LAYOUT_eco2 ?= $(BUILD)/eco2/pd/final.def
 RELEASED_LAYOUT_1g ?= $(GRADE_PD)/final.def
 RELEASED_LAYOUT_spare ?= $(SPARE_PD)/final.def
 RELEASED_LAYOUT_eco3 ?= $(ECO3_PD)/final.def
+RELEASED_LAYOUT_compact ?= $(COMPACT_PD)/final.def
 
 released-defs:
 	@failed=0; \
 	$(foreach level,$(RELEASED_LEVELS),layout=$(RELEASED_LAYOUT_$(level)); sum=$(RELEASED_DEF_$(level)); \
 	  if [ ! -s $$layout ]; then echo "FAIL $(level): $$layout is missing"; failed=1; \
 	  else built=$$(sha256sum < $$layout | cut -d' ' -f1); \
-	    if [ "$$built" = "$$sum" ]; then echo "released-defs: $(level) equals release 1.4 ($$(echo $$sum | cut -c1-8))"; \
-	    else echo "FAIL $(level): $$layout has SHA-256 $$(echo $$built | cut -c1-8), release 1.4 has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
+	    if [ "$$built" = "$$sum" ]; then echo "released-defs: $(level) equals release 1.5 ($$(echo $$sum | cut -c1-8))"; \
+	    else echo "FAIL $(level): $$layout has SHA-256 $$(echo $$built | cut -c1-8), release 1.5 has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
 	  fi; ) \
 	test $$failed -eq 0
 
-# The same check must fail when one coordinate is changed in ECO 1's DEF, and again in the spare level's.
+# The same check must fail when one coordinate is changed in ECO 1's DEF, again in the spare level's and again in
+# the compact derivative's.
 RELEASED_BAD := $(CHECKS_DIR)/released_changed
 
 # arguments: level
@@ -125,6 +129,7 @@ released-defs-fails:
 	@mkdir -p $(RELEASED_BAD)
 	$(call released_changed,eco1)
 	$(call released_changed,spare)
-	@echo "released-defs-fails: the changed DEFs of ECO 1 and the spare level were found"
+	$(call released_changed,compact)
+	@echo "released-defs-fails: the changed DEFs of ECO 1, the spare level and the compact derivative were found"
 
 .PHONY: supply-pins supply-pins-fails released-defs released-defs-fails
