@@ -347,6 +347,15 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 1 edge (base); 2 edges (grade); 0 (compact)
      - 0
      - 22,218 (base); 22,174 (grade); not measured (compact)
+   * - 27 make signoff of all seven levels in a clean clone on the changed testbench, then the release runs
+     - 8,380; 8,431 (grade); 8,397 (compact)
+     - sign-off of the six released levels and the compact derivative, SIGNOFF PASS, then the release runs
+     - +40.5, +42.7, +50.1, +50.1, +50.1; +27.1 (grade, 1.0 ns); +33.7 (compact)
+     - 0
+     - +8.0 (base, ECO 1, ECO 2), +6.4 (spare level, ECO 3); +5.1 (grade); +4.2 (compact)
+     - 1 edge (base); 2 edges (grade); 0 (compact)
+     - 0
+     - 22,218 (base); 22,174 (grade); not measured (compact)
 
 Records
 -------
@@ -377,3 +386,4 @@ Records
 - Run 24: ECO 3's target run in the two simulators
 - Run 25: make signoff of all seven levels from a clean checkout
 - Run 26: make signoff of all seven levels and the release runs
+- Run 27: the changed testbench on every level, and make signoff of release 1.6
