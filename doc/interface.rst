@@ -263,7 +263,7 @@ accepted.
    * - Configuration request to response
      - not fixed, responses in request order
    * - Configuration write to use by the lanes
-     - before the write's response leaves
+     - before the write's response header is first valid
 
 Each lane gives at most one response per cycle. Responses of one flow leave in
 request order. A request that misses is answered after its replay, so responses
@@ -420,7 +420,7 @@ response cannot be queued.
    * - 55:48
      - Sequence number, returned in the response
    * - 47:16
-     - Zero
+     - Zero, ignored
    * - 15:0
      - Register address
 
@@ -531,33 +531,44 @@ Registers
 Unused bits read 0, and writes to them are ignored. Rates are in Mb/s, the
 bucket in bits, the byte threshold in bytes and the timer interval in ``clk``
 cycles. A ``TIMER_INTERVAL`` of 0 stops the sweeper, and a ``BYTE_THRESHOLD``
-of 0 turns off the byte stage.
+of 0 turns off the byte stage. A timer event made before the response of a
+``TIMER_INTERVAL`` write may still issue after it.
 
 .. list-table:: Lane counters
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 8 30 24 38
 
    * - i
      - Counts
      - When
+     - In a read whose header is accepted
    * - 0
      - Send requests
      - at W
+     - 2 or more cycles after W
    * - 1
      - Grants
      - at W
+     - 2 or more cycles after W
    * - 2
      - CNPs
      - at W
+     - 2 or more cycles after W
    * - 3
      - Timer events on valid ways
      - at W
+     - 2 or more cycles after W
    * - 4
      - Fetches
      - when queued for the CMU
+     - 2 or more cycles after queuing
    * - 5
      - Write-backs
      - when queued for the CMU
+     - 2 or more cycles after queuing
+
+A request is therefore counted in every read whose header is accepted one cycle
+or more after the request's response is first valid.
 
 Where requests meet
 ===================
@@ -597,8 +608,9 @@ Where requests meet
        evicted flow that arrives later misses and fetches the written-back
        context.
    * - A configuration write under traffic
-     - Events accepted after the write's response has left use the new value.
-       Events accepted earlier may use either value (the order is free).
+     - Events accepted after the write's response header is first valid on
+       ``cfg_out`` use the new value. Events accepted earlier may use either
+       value (the order is free).
    * - A timer event and a request on one context
      - Applied one after the other, neither update lost. The order between
        them is free.
@@ -637,8 +649,9 @@ which the logic is in reset. E is the third edge after the edge that first
 samples ``rst_n`` low. Every ready output is low from the edge before E, so no
 transfer completes at E or later until the ready rises again. After ``rst_n``
 is released the logic leaves reset three edges after the first sample high and
-then writes all tags invalid for 256 cycles. The ready outputs rise after that
-sweep. A transfer in the first cycle in which a ready is high again is
+then writes all tags invalid for 256 cycles. The ready outputs rise at the
+256th edge after the logic leaves reset, ``cnp1_ready`` at the 257th, in
+``scan_mode`` as well. A transfer in the first cycle in which a ready is high again is
 accepted.
 
 .. list-table:: Core reset at each port

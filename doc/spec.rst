@@ -345,7 +345,8 @@ Sweeper
 =======
 
 The sweeper issues one timer event every ``TIMER_INTERVAL`` cycles, and a value
-of 0 stops it. It visits each of the 1,024 contexts of its lane once per sweep,
+of 0 stops it. It makes each timer event ``TIMER_INTERVAL`` cycles after the one
+before, or as the one before issues if that is later. It visits each of the 1,024 contexts of its lane once per sweep,
 in an order in which consecutive timer events go to different bank pairs (for
 example set 0 way 0, set 1 way 0, set 2 way 0, set 3 way 0, set 0 way 1, and so
 on). At the reset interval of 48 cycles a sweep takes 49,152 cycles (54.6 us).
@@ -375,6 +376,12 @@ synchronizer in ``rp_time``, and each observed change advances the core's
 20-bit microsecond count by one. A pipeline register copies the count to each
 lane. A single toggle bit is crossed, so the crossing cannot sample a mix of
 old and new bits, and the count can only step forward by one.
+
+Lane time steps at the fourth rising edge of ``clk`` after the ``tb_clk`` edge
+that flips the toggle, or at the fifth when the synchronizer's first flop misses
+the change at the first edge. The synchronizer takes two edges, the count one
+and the lane copy one. A toggle change during a core reset is not counted, so
+the count leaves reset at 0 and first steps at the next change.
 
 Resets
 ======
