@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=miss",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset +then=sweep_load",
       "+test=tb_reset",
       "+test=config",
       "+test=hazards",

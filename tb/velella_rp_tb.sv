@@ -1692,6 +1692,8 @@ module velella_rp_tb;
   int traffic_request_percent = 0;
   int traffic_cnp_percent = 0;
   int traffic_cnp_depth = 2;
+  // largest request in bytes, or -1 for the packet mix
+  int traffic_largest = -1;
 
   function automatic void offer_traffic();
     logic [23:0] flow;
@@ -1702,7 +1704,11 @@ module velella_rp_tb;
       end
       if (sch_queue[lane].size() < 3 && chance(traffic_request_percent)) begin
         flow = pool[lane][random_below(pool[lane].size())];
-        send_request(lane, flow, packet_bytes());
+        if (traffic_largest < 0) begin
+          send_request(lane, flow, packet_bytes());
+        end else begin
+          send_request(lane, flow, random_range(0, traffic_largest));
+        end
       end
       if (cnp_queue[lane].size() < 2 && chance(traffic_cnp_percent)) begin
         flow = pool[lane][random_below(pool[lane].size())];
@@ -1911,6 +1917,118 @@ module velella_rp_tb;
     end
     $display("FIGURE response_cycles %0d", isolated_worst);
     all_resident = 1'b0;
+  endtask
+
+  // cycles of a load phase in which a lane offered no request, or no CNP while CNPs are loaded
+  bit load_watch = 1'b0;
+  bit load_cnps = 1'b0;
+  int load_gaps [LANES];
+
+  always @(posedge clk) begin
+    if (load_watch) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!sch_req_valid[lane] || (load_cnps && !cnp_valid[lane])) begin
+          load_gaps[lane]++;
+        end
+      end
+    end
+  end
+
+  // one load phase on both lanes
+  task automatic sweep_phase(int interval, bit with_cnps, int duration);
+    int start_count [LANES];
+    int rise;
+    int bound;
+    longint first_done;
+    longint second_asked;
+    longint span;
+    string load;
+
+    load = with_cnps ? "requests and CNPs" : "requests alone";
+    traffic_request_percent = 100;
+    traffic_cnp_percent = with_cnps ? 100 : 0;
+    traffic_on = 1'b1;
+
+    // the queues fill before the watch starts
+    wait_cycles(16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_gaps[lane] = 0;
+    end
+    load_cnps = with_cnps;
+    load_watch = 1'b1;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg_read(16'(16'h0103 + 16 * lane));
+    end
+    cfg_wait();
+    first_done = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_count[lane] = cfg_last_read[16'(16'h0103 + 16 * lane)];
+    end
+
+    wait_cycles(duration);
+    second_asked = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg_read(16'(16'h0103 + 16 * lane));
+    end
+    cfg_wait();
+    load_watch = 1'b0;
+    traffic_on = 1'b0;
+
+    // A counter is sampled at some cycle between the read's request and its response. The span runs
+    // from the first read's response to the second read's request, and the samples are no closer than that.
+    span = second_asked - first_done;
+    bound = int'(span / interval) - 3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rise = cfg_last_read[16'(16'h0103 + 16 * lane)] - start_count[lane];
+      $display("lane %0d: %0d timer events in %0d cycles at an interval of %0d under %s, at least %0d required",
+               lane, rise, span, interval, load, bound);
+      if (load_gaps[lane] != 0) begin
+        fail($sformatf("bench: lane %0d load of %s left %0d cycles without an offer", lane, load, load_gaps[lane]));
+      end
+      if (rise < bound) begin
+        fail($sformatf("lane %0d: counter 3 rose by %0d in %0d cycles at a timer interval of %0d under %s, expected at least %0d",
+                       lane, rise, span, interval, load, bound));
+      end
+    end
+    wait_idle();
+  endtask
+
+  // A flow takes CNPs until eight are unresolved. CNPs resolve only once the lanes are idle, so with the
+  // usual two the pool runs out halfway through a phase and the CNP port goes quiet.
+  localparam int LOAD_CNP_DEPTH = 8;
+
+  // timer events with every way valid and both lanes saturated, at the reset interval and at 16
+  task automatic test_sweep_load();
+    run_limit = cycle + 150000;
+    power_up();
+
+    // four flows in every set, so that every timer event finds a valid way
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool[lane].delete();
+      for (int s = 0; s < 256; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          pool[lane].push_back(make_flow(16'(16'h2000 + k), 8'(s)));
+        end
+      end
+    end
+    warm_pools();
+    all_resident = 1'b1;
+    traffic_largest = 1499;
+
+    // Lane time is held through the load. CNPs and timer events that may fall in any microsecond of a
+    // residency would otherwise give the reference model more states than it can follow.
+    freeze_time();
+    traffic_cnp_depth = LOAD_CNP_DEPTH;
+
+    sweep_phase(48, 1'b0, 8000);
+    sweep_phase(48, 1'b1, 8000);
+    cfg_write_now(16'h0018, 16);
+    sweep_phase(16, 1'b0, 8000);
+    sweep_phase(16, 1'b1, 8000);
+
+    all_resident = 1'b0;
+    evict(1'b1);
   endtask
 
   localparam int LFSR_PERIOD = 255;
@@ -3413,6 +3531,27 @@ module velella_rp_tb;
     evict(1'b1);
   endtask
 
+  task automatic run_test(string name);
+    test_name = name;
+    $display("velella_rp_tb: test %s", name);
+    case (name)
+      "workload":      test_workload();
+      "sweep_load":    test_sweep_load();
+      "miss":          test_miss();
+      "backpressure":  test_backpressure();
+      "core_reset":    test_core_reset();
+      "tb_reset":      test_tb_reset();
+      "config":        test_config();
+      "hazards":       test_hazards();
+      "rate":          test_rate();
+      "model_cases":   test_model_cases();
+      "random":        test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  string then_name;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -3425,20 +3564,12 @@ module velella_rp_tb;
       end
     end
     debug = $test$plusargs("debug");
-    $display("velella_rp_tb: test %s", test_name);
-    case (test_name)
-      "workload":      test_workload();
-      "miss":          test_miss();
-      "backpressure":  test_backpressure();
-      "core_reset":    test_core_reset();
-      "tb_reset":      test_tb_reset();
-      "config":        test_config();
-      "hazards":       test_hazards();
-      "rate":          test_rate();
-      "model_cases":   test_model_cases();
-      "random":        test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    // A second test may follow in the same run, from the power-up that it begins with, so that a
+    // description keeps to the sign-off's number of runs.
+    if ($value$plusargs("then=%s", then_name)) begin
+      run_test(then_name);
+    end
     end_checks();
     for (int lane = 0; lane < LANES; lane++) begin
       $display("lane %0d: %0d responses (%0d granted), %0d CNPs, %0d fetches, %0d write-backs, at most %0d fetches outstanding",
