@@ -110,10 +110,11 @@ First review
      - The single-flow target has 0.33 events per kilocycle of margin. Timer
        events on the flow's set take its slots, and a sweeper that issues a
        set's four ways back to back gives 286.
-     - Timer events have the lowest priority with a 64-cycle age bound, the
-       sweep visits sets in turn at an even pace, and the single-flow figure
-       is measured with the sweeper running.
-     - ``workload``
+     - Timer events take their turn in the round robin with the request and
+       the CNP and win it after waiting 64 cycles, the sweep visits sets in
+       turn at an even pace, and the single-flow figure is measured with the
+       sweeper running.
+     - ``workload``, ``sweep_load``
 
 Second review
 =============

@@ -61,6 +61,13 @@ module rp_arbiter
     PICK_TIMER
   } pick_t;
 
+  // winner of the last round-robin turn
+  typedef enum logic [1:0] {
+    TURN_SCH,
+    TURN_CNP,
+    TURN_TIMER
+  } turn_t;
+
   localparam int MQ_SUM_W = $clog2(MQ_DEPTH + 3);
   localparam int CMU_SUM_W = $clog2(CMU_DEPTH + 5);
 
@@ -96,10 +103,12 @@ module rp_arbiter
   logic timer_held;
   logic replay_ok;
   logic install_ok;
-  logic sch_ok;
-  logic cnp_ok;
-  logic timer_ok;
-  logic last_cnp;
+  // The round robin reads each new event's condition from a net of its own, so that a change to one
+  // condition lands in front of the round robin and leaves its decode as laid out.
+  (* keep *) logic sch_ok;
+  (* keep *) logic cnp_ok;
+  (* keep *) logic timer_ok;
+  turn_t last_turn;
   pick_t pick;
   logic [SET_W-1:0] pick_set;
   logic grant;
@@ -194,16 +203,13 @@ module rp_arbiter
       pick = PICK_INSTALL;
     end else if (timer_ok && timer_urgent) begin
       pick = PICK_TIMER;
-    end else if (sch_ok && cnp_ok) begin
-      pick = last_cnp ? PICK_SCH : PICK_CNP;
-    end else if (sch_ok) begin
-      pick = PICK_SCH;
-    end else if (cnp_ok) begin
-      pick = PICK_CNP;
-    end else if (timer_ok) begin
-      pick = PICK_TIMER;
     end else begin
-      pick = PICK_NONE;
+      // the turn passes from the request to the CNP to the timer event
+      case (last_turn)
+        TURN_SCH: pick = cnp_ok ? PICK_CNP : timer_ok ? PICK_TIMER : sch_ok ? PICK_SCH : PICK_NONE;
+        TURN_CNP: pick = timer_ok ? PICK_TIMER : sch_ok ? PICK_SCH : cnp_ok ? PICK_CNP : PICK_NONE;
+        default: pick = sch_ok ? PICK_SCH : cnp_ok ? PICK_CNP : timer_ok ? PICK_TIMER : PICK_NONE;
+      endcase
     end
   end
 
@@ -267,13 +273,15 @@ module rp_arbiter
     end
     if (rst) begin
       a_slot.valid <= 1'b0;
-      last_cnp <= 1'b0;
+      last_turn <= TURN_SCH;
     end else begin
       a_slot.valid <= grant;
       if (sch_pop) begin
-        last_cnp <= 1'b0;
+        last_turn <= TURN_SCH;
       end else if (cnp_pop) begin
-        last_cnp <= 1'b1;
+        last_turn <= TURN_CNP;
+      end else if (timer_pop) begin
+        last_turn <= TURN_TIMER;
       end
     end
   end
