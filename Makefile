@@ -66,11 +66,11 @@ docs:
 # equivalence, early sign-off and floorplan checks, the known bad inputs of the project's own checks, the 1 GHz
 # grade's bench and placement, ECO 3's bench with its new case failing on ECO 2's RTL, and the compact
 # derivative's placement with its equivalence, early sign-off, configuration and floorplan check with its bad case,
-# and ECO 3's target run in both simulators.
+# ECO 3's target run in both simulators, and the sweep-load test failing on release 1.6's arbiter.
 CI_STEPS := docs rtl-lint signoff-ci synth equiv place equiv-place early-place check-floorplan check-floorplan-fails \
             xprop-rtl xprop-fails scan-place scan-fails vt-share-fails signoff-ci-1g early-place-1g eco3-bench \
             compact-place compact-equiv-place early-place-compact signoff-ci-compact check-floorplan-compact \
-            check-floorplan-compact-fails bench-agree-target
+            check-floorplan-compact-fails bench-agree-target sweep-load-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -156,8 +156,8 @@ $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 # the metal-only change and the compact derivative included, the seven released DEFs against release 1.5, the
 # test change of new flops on the base, the hand-off views read back in OpenSTA, then the whole sign-off of each
 # level, one at a time, with its figures written to the runs table, the project's own checks on each layout,
-# and the check that both simulators end every bench run of the design and of ECO 3 alike, with its failing
-# case. Each part runs even when an earlier one fails.
+# the check that both simulators end every bench run of the design and of ECO 3 alike, with its failing case,
+# and the sweep-load test failing on release 1.6's arbiter. Each part runs even when an earlier one fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
@@ -179,6 +179,7 @@ signoff:
 	$(MAKE) --no-print-directory spare-cells-fails || failed="$$failed spare-cells-fails"; \
 	$(MAKE) --no-print-directory bench-agree || failed="$$failed bench-agree"; \
 	$(MAKE) --no-print-directory bench-agree-fails || failed="$$failed bench-agree-fails"; \
+	$(MAKE) --no-print-directory sweep-load-fails || failed="$$failed sweep-load-fails"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
