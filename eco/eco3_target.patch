@@ -2,15 +2,13 @@ Target at a CNP: the target rate takes the current rate only where a timer step 
 
 --- a/rtl/rp_rate_pipe.sv
 +++ b/rtl/rp_rate_pipe.sv
-@@ -213,7 +213,10 @@
-       EV_CNP: begin
-         next_context.last = x2_time;
-         next_context.credit = credit_refilled;
--        next_context.rt = x2_target;
-+        // the target keeps its value while no timer step has raised the rate since the last cut
-+        if (x2_context.tstage != 4'd0) begin
-+          next_context.rt = x2_target;
-+        end
-         next_context.rc = rate_cut;
-         next_context.alpha = alpha_raised;
-         next_context.bytes = '0;
+@@ -196,7 +196,8 @@
+     .raised(alpha_raised)
+   );
+ 
+-  assign rt_loads = x2_event.kind == EV_CNP
++  // the target keeps its value at a CNP while no timer step has raised the rate since the last cut
++  assign rt_loads = (x2_event.kind == EV_CNP && x2_context.tstage != 4'd0)
+                   || (x2_step && (x2_event.kind == EV_TIMER || (x2_event.kind == EV_REQUEST && grant)));
+ 
+   // new context, with the grant choosing between outcomes computed in parallel

@@ -68,6 +68,9 @@ module rp_rate_pipe
 
   logic [23:0] credit_refilled;
   logic grant;
+  // The target's load is a net of its own, so that a change to when it loads stays in front of its 19 bit
+  // selects.
+  (* keep *) logic rt_loads;
   logic [23:0] credit_debited;
   logic [18:0] rate_cut;
   logic [15:0] alpha_raised;
@@ -193,6 +196,9 @@ module rp_rate_pipe
     .raised(alpha_raised)
   );
 
+  assign rt_loads = x2_event.kind == EV_CNP
+                  || (x2_step && (x2_event.kind == EV_TIMER || (x2_event.kind == EV_REQUEST && grant)));
+
   // new context, with the grant choosing between outcomes computed in parallel
   always_comb begin
     next_context = x2_context;
@@ -205,7 +211,6 @@ module rp_rate_pipe
           next_context.bytes = x2_bytes;
           next_context.bstage = x2_bstage;
           if (x2_step) begin
-            next_context.rt = x2_target;
             next_context.rc = x2_rate;
           end
         end
@@ -213,7 +218,6 @@ module rp_rate_pipe
       EV_CNP: begin
         next_context.last = x2_time;
         next_context.credit = credit_refilled;
-        next_context.rt = x2_target;
         next_context.rc = rate_cut;
         next_context.alpha = alpha_raised;
         next_context.bytes = '0;
@@ -232,13 +236,15 @@ module rp_rate_pipe
         next_context.phase = x2_phase;
         next_context.tstage = x2_tstage;
         if (x2_step) begin
-          next_context.rt = x2_target;
           next_context.rc = x2_rate;
         end
       end
       default: begin
       end
     endcase
+    if (rt_loads) begin
+      next_context.rt = x2_target;
+    end
   end
 
   // W register
