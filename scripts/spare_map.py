@@ -106,6 +106,10 @@ class Mapper:
                 return self.gate("NOR2", {"A": self.build(inner[1]), "B": self.build(inner[2])})
             return self.gate("INV", {"A": self.build(inner)})
         parts = list(node[1:])
+        # an AND or an OR of two inverted signals is one NOR2 or NAND2 of the signals
+        if kind in ("and", "or") and len(parts) == 2 and all(part[0] == "not" for part in parts):
+            return self.gate("NOR2" if kind == "and" else "NAND2",
+                             {"A": self.build(parts[0][1]), "B": self.build(parts[1][1])})
         if kind == "and":
             if len(parts) == 4:
                 return self.gate("NOR2", {"A": self.build(("not", ("and", parts[0], parts[1]))),
@@ -125,7 +129,7 @@ class Mapper:
                 return self.build(("or", ("or", *parts[:2]), ("or", *parts[2:]) if len(parts) > 3 else parts[2]))
             terms = []
             for part in parts:
-                if part[0] == "and" and len(part) == 3:
+                if part[0] == "and" and len(part) == 3 and not all(inner[0] == "not" for inner in part[1:]):
                     terms.append((self.build(part[1]), self.build(part[2])))
                 else:
                     signal = self.build(part)
