@@ -558,7 +558,9 @@ def fit_target(old, old_value, new, new_value, library, compiled, target, gates,
     must_one = fits[1] & ~fits[0] & MASK
     must_zero = fits[0] & ~fits[1] & MASK
     care = must_one | must_zero
-    outputs = {net for cell in gates for net in old.outputs[cell].values()} | {target}
+    # A new net may read the target's old net, whose driver stays, but nothing behind it.
+    behind_target = {net for cell in gates for net in old.outputs[cell].values()}
+    outputs = behind_target | {target}
 
     # the latest level at which the new function can arrive without deepening any sink
     distance = {target: 0}
@@ -575,7 +577,7 @@ def fit_target(old, old_value, new, new_value, library, compiled, target, gates,
             if (value ^ must_one) & care:
                 continue
             for net in nets:
-                cost = cost_of(source, net, outputs)
+                cost = cost_of(source, net, outputs if source == "old" else behind_target)
                 if cost is None:
                     continue
                 deeper = max(0, level_of(source, net) - spare)
@@ -770,7 +772,8 @@ def main():
         mapped = {pin: match.get(net) for pin, net in inputs.items()}
         if all(value is not None for value in mapped.values()):
             partner = old_by_key.get(input_key(master, mapped))
-            if partner is not None:
+            # an old gate whose used output the layout left unconnected cannot stand for it
+            if partner is not None and all(pin in old.outputs[partner] for pin in new.outputs[name]):
                 structural += 1
                 for pin, net in new.outputs[name].items():
                     match[net] = canon[old.outputs[partner][pin]]
