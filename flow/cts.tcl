@@ -426,8 +426,8 @@ if {$sch_band_depth ne ""} {
 # timing against the built tree
 # Read again with this flag set, the port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-read_modes
 estimate_parasitics -placement
+read_modes
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 if {$cts_hold_margin ne ""} {

@@ -166,6 +166,7 @@ close $file
 # rerouted nets of ECO 1 up to 7 ps faster than extraction did, so the target has 10 ps above that slack.
 global_route -start_incremental
 estimate_parasitics -global_routing
+read_modes
 set margin [worst_setup]
 set target [expr {$margin + 10.0}]
 set start_slack [dict create]
@@ -855,6 +856,7 @@ write_verilog -remove_cells $physical $build_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
 read_final_parasitics $build_dir/final.spef
+read_modes
 report_stage final
 # both modes, since a new flop or a hold buffer can shorten a path of either
 puts [format "eco: final worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack_all_modes max] \

@@ -3,6 +3,7 @@ source $flow_dir/eco_timing.tcl
 
 # the start's cells, places and masters, and its timing at the pins that the patch will reach
 read_final_parasitics $::env(ECO_START_SPEF)
+read_modes
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -77,6 +78,7 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $build_dir/eco_global_route_congestion.rpt
 # the change's own paths run through the spares' outputs
 estimate_parasitics -global_routing
+read_modes
 set change_pins {}
 foreach net [lsort -unique $change_nets] {
   foreach iterm [$net getITerms] {
@@ -107,6 +109,7 @@ write_verilog -remove_cells $physical $build_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
 read_final_parasitics $build_dir/final.spef
+read_modes
 report_stage final
 set after [endpoint_slacks $ends]
 write_slacks $build_dir/eco_endpoints.tsv [list $before $estimate $after] {start_ps estimate_ps final_ps}

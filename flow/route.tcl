@@ -17,7 +17,12 @@ set_global_routing_layer_adjustment M6 0.1
 global_route -congestion_report_file $build_dir/7_global_route_congestion.rpt -verbose
 
 # repair on global routes, then the routes of what changed
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they
+# are read. Read before any parasitics they picked one 9 ps later at the fast corner than sign-off picks on
+# extraction, and an input port that the flow held at +8.8 ps missed hold in sign-off, so the modes are read
+# again on the parasitics that each repair and report uses.
 estimate_parasitics -global_routing
+read_modes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
@@ -117,6 +122,7 @@ save_stage final
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
 read_final_parasitics $build_dir/final.spef
+read_modes
 report_stage final
 if {$spare_link_hold_margin ne ""} {
   set worst {}
