@@ -5,6 +5,12 @@ source $flow_dir/timing.tcl
 source $flow_dir/scan.tcl
 read_corner_libraries
 read_db $::env(ECO_START)
+# the nets that the layout kept for the changes may be rewired now
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 
 set ::clock_tree_built 1
 read_modes

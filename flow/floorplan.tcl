@@ -8,8 +8,24 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_verilog $::env(PD_NETLIST)
 link_design velella_rp
 
-# area to place, counting every flop as its scan twin
 set block [ord::get_db_block]
+
+# nets of the planned changes
+# The engineering changes alter the conditions of the arbiter's new events and the target's load, which the RTL
+# keeps as nets of their own. Timing repair folded such a net into its readers in one lane, so the change
+# had to rebuild the logic behind it, and the layout now keeps their connections. The change stages lift it.
+set kept_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^u_lane[01]\.(u_arbiter\.(sch|cnp|timer)_ok|u_rate_pipe\.rt_loads)$} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+if {$kept_nets != 8} {
+  error "floorplan: $kept_nets of the 8 nets of the planned changes found"
+}
+
+# area to place, counting every flop as its scan twin
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
