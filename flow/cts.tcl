@@ -82,7 +82,8 @@ puts [format "cts: centre buffer %s at (%.2f %.2f) um" [$centre getName] {*}[lma
 # insertion delay. A BUFx12f root gave a mean insertion delay 14 ps shorter than a BUFx24, whose input
 # load slows the port's driver.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 30 -max_slew 55 -apply_ndr none
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 30 -max_slew $cts_max_slew_ps \
+  -apply_ndr none
 report_cts
 
 # SRAMs on the register tree
@@ -257,12 +258,6 @@ puts "cts: $moved sch port registers on $index twins one level up"
 # late, but each twin's offset from the mean within 3 ps of the extracted one.
 if {[llength $sch_twin_choices] > 0} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [get_pins [all_registers -clock clk -edge_triggered -clock_pins]] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sch_twin_lead_ps}]
 
   proc latest_sink {twin} {
     set latest 0.0
@@ -312,6 +307,8 @@ if {[llength $sch_twin_choices] > 0} {
     }
   }
 
+  # nets from which each twin may be fed, from its leaf's parent up
+  set twin_feeds [dict create]
   foreach twin [$block getInsts] {
     if {![regexp {^clkbuf_sch_\d+$} [$twin getName]]} {
       continue
@@ -324,42 +321,58 @@ if {[llength $sch_twin_choices] > 0} {
       }
       lappend feeds [[$above findITerm A] getNet]
     }
-    # A weak twin fed from high up can meet the target with a slow edge at its registers, so a level that sets
-    # a slew bound takes the twin with the smallest slew where none keeps within it.
-    set best {}
-    set best_error inf
-    set calmest {}
-    set calmest_slew inf
-    for {set level 1} {$level <= [llength $feeds]} {incr level} {
-      foreach lead [concat [list ""] $sch_twin_leads] {
-        foreach cell $sch_twin_choices {
-          set_twin $twin [lindex $feeds $level-1] $lead $cell
-          if {[info exists sch_twin_max_slew_ps]} {
-            set slew [worst_sink_slew $twin]
-            if {$slew < $calmest_slew} {
-              set calmest [list $level $lead $cell]
-              set calmest_slew $slew
+    dict set twin_feeds [$twin getName] $feeds
+  }
+
+  # The twins' loads on the upper levels slow the whole tree, so a later pass aims at the mean that the
+  # earlier one left.
+  for {set pass 1} {$pass <= $sch_twin_passes} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [get_pins [all_registers -clock clk -edge_triggered -clock_pins]] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sch_twin_lead_ps}]
+
+    dict for {name feeds} $twin_feeds {
+      set twin [$block findInst $name]
+      # A weak twin fed from high up can meet the target with a slow edge at its registers, so a level that sets
+      # a slew bound takes the twin with the smallest slew where none keeps within it.
+      set best {}
+      set best_error inf
+      set calmest {}
+      set calmest_slew inf
+      for {set level 1} {$level <= [llength $feeds]} {incr level} {
+        foreach lead [concat [list ""] $sch_twin_leads] {
+          foreach cell $sch_twin_choices {
+            set_twin $twin [lindex $feeds $level-1] $lead $cell
+            if {[info exists sch_twin_max_slew_ps]} {
+              set slew [worst_sink_slew $twin]
+              if {$slew < $calmest_slew} {
+                set calmest [list $level $lead $cell]
+                set calmest_slew $slew
+              }
+              if {$slew > $sch_twin_max_slew_ps} {
+                continue
+              }
             }
-            if {$slew > $sch_twin_max_slew_ps} {
-              continue
+            set error [expr {abs([latest_sink $twin] - $target)}]
+            if {$error < $best_error} {
+              set best [list $level $lead $cell]
+              set best_error $error
             }
-          }
-          set error [expr {abs([latest_sink $twin] - $target)}]
-          if {$error < $best_error} {
-            set best [list $level $lead $cell]
-            set best_error $error
           }
         }
       }
+      if {$best eq ""} {
+        set best $calmest
+      }
+      lassign $best level lead cell
+      set_twin $twin [lindex $feeds $level-1] $lead $cell
+      puts [format "cts: %s fed %d level%s up as %s%s, latest register %.1f ps from the target, slew %.1f ps" \
+        [$twin getName] $level [expr {$level > 1 ? "s" : ""}] [expr {$lead eq "" ? "" : "$lead then "}] $cell \
+        [expr {[latest_sink $twin] - $target}] [worst_sink_slew $twin]]
     }
-    if {$best eq ""} {
-      set best $calmest
-    }
-    lassign $best level lead cell
-    set_twin $twin [lindex $feeds $level-1] $lead $cell
-    puts [format "cts: %s fed %d level%s up as %s%s, latest register %.1f ps from the target, slew %.1f ps" \
-      [$twin getName] $level [expr {$level > 1 ? "s" : ""}] [expr {$lead eq "" ? "" : "$lead then "}] $cell \
-      [expr {[latest_sink $twin] - $target}] [worst_sink_slew $twin]]
   }
   detailed_placement
 }

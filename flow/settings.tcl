@@ -56,6 +56,8 @@ set scan_core_chains 15
 set scan_west_chains 8
 
 # clock tree
+# slew in ps that the tree builder aims at on register clock pins
+set cts_max_slew_ps 55
 # depth of a band along the north edge into which the scheduler port registers are pulled once the tree is
 # built; none leaves them where they are placed
 set sch_band_depth {}
@@ -69,6 +71,8 @@ set sch_twin_choices {}
 set sch_twin_leads {}
 set sch_twin_lead_ps 25
 set sch_twin_levels 1
+# passes of that tuning
+set sch_twin_passes 1
 # repair margins in ps on placement parasitics; an empty hold margin leaves hold to the routing stage
 set cts_setup_margin 10
 set cts_hold_margin 10

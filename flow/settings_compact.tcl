@@ -25,16 +25,20 @@ set south_pin_pitch 0.288
 # the base's one BUFx8 twin a leaf they came at 251.5 ps and 60.6 ps from the mean. Twins are sized by load and
 # tuned ahead of the mean as on the grade, and may be fed from a third level above their leaf, which weak twins
 # took. Registers pulled into a band after the tree came late again, so there is no band. Weak twins fed from high up met the target with a 74 ps
-# edge at TT against sign-off's 60 ps, so only a lead buffer, with one load, may be weak. The twins' offset
-# from the mean moved about 6 ps later from the placement estimate to extraction, so they aim 46 ps ahead for
-# an arrival 40 ps ahead.
+# edge at TT against sign-off's 60 ps, so only a lead buffer, with one load, may be weak.
 set sch_twin_cells {4 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12f_ASAP7_75t_L}
 set sch_twin_choices {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                       BUFx16f_ASAP7_75t_L}
 set sch_twin_leads {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-set sch_twin_lead_ps 46
+# Tuned in three passes with a lead of 46 ps, the sch registers came 52.5 to 41.7 ps ahead of the extracted
+# mean and at most 229.7 ps (run 28), 3.1 ps inside the mean bound and 20.3 ps under 250 ps. A lead of 38 ps
+# puts them in the middle of that window.
+set sch_twin_lead_ps 38
 set sch_twin_levels 3
 set sch_twin_max_slew_ps 55
+# In one pass the twins' loads on the upper levels raised the mean by about 20 ps, so the last twins tuned came
+# up to 68 ps ahead of it (run 28). Three passes aim each at the mean that the one before left.
+set sch_twin_passes 3
 
 # Hold is repaired on global routes only, and the SRAM clocks are fed a level up, as on the 1 GHz grade.
 set macro_clock_levels_up 1
