@@ -153,7 +153,7 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_targets,$(revision))))
 
 # Every level from a clean checkout to GDS, the engineering-change revisions, the 1 GHz grade, the spare level,
-# the metal-only change and the compact derivative included, the seven released DEFs against release 1.5, the
+# the metal-only change and the compact derivative included, the seven DEFs against those of run 28, the
 # test change of new flops on the base, the hand-off views read back in OpenSTA, then the whole sign-off of each
 # level, one at a time, with its figures written to the runs table, the project's own checks on each layout,
 # the check that both simulators end every bench run of the design and of ECO 3 alike, with its failing case,

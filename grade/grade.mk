@@ -83,16 +83,17 @@ supply-pins-fails:
 	grep -q '^FAIL VDD: 1 shapes of the reference are missing and 1 are new' $(SUPPLY_BAD)/check.txt
 	@echo "supply-pins-fails: the moved strap was found"
 
-# The released levels stay as released: their final DEFs must be those of release 1.5 (run 26). The six levels
-# of release 1.4 are unchanged since run 21.
+# Every level must rebuild the DEF of run 28, the first layouts of the arbiter's round robin, from which the
+# next release is made. Release 1.6's DEFs hold the old arbiter.
 RELEASED_LEVELS := base eco1 eco2 1g spare eco3 compact
-RELEASED_DEF_base := 4009f295192ba6848ae4d92b82705f397028c0cb123de3beaac0bee0e0ae501d
-RELEASED_DEF_eco1 := c9fd4b57f0be858b9c0763e687e3ebaf64ed4a914be2c659853af63d51634bab
-RELEASED_DEF_eco2 := 52e9aefb270426410b37dcd6bfe1b1d1cb4f15ecadb594521aafc9350dce6835
-RELEASED_DEF_1g := 69656ecd88716e3e7bfe3588c48744b6cb3b9a5c14354677804a05a951f92e94
-RELEASED_DEF_spare := c1dbb0ef7b6efea86b36285c57237635d785c86d4669cf75443cbe78227eb11e
-RELEASED_DEF_eco3 := 202e902c5cab8fbcd48fe6b812e45e936eaa2cd44fd009f707a369204d387275
-RELEASED_DEF_compact := 71c08780efa46b2089d49329a898eaacd3a4d66711e7f141d64a6a7543400d37
+RELEASED_RUN := run 28
+RELEASED_DEF_base := 7f61abd98ede284234d6fdb613f0c75b8e09e4f1943ad475375e5be606d4934e
+RELEASED_DEF_eco1 := 74b1a6df4c6e179c96ccc089ab3f275f60ac137ddb1c1402cfaf5e1d94322608
+RELEASED_DEF_eco2 := 42967b5b96860fb2411e3ef9f44e3377a241584b7b554a8f8993140911cc4656
+RELEASED_DEF_1g := 69e126014bd47d2bfc3ddc7ca8360e09f965a0f5649fc179d335aa31a334a1e9
+RELEASED_DEF_spare := bf21b452036b0e72967e41b189b58dc6bcb410c01fdfa44ebd8770a548106d58
+RELEASED_DEF_eco3 := 830fa71f4ce63a3d9f61427290b6aae1ba934663ca2c28258662fe819967a65a
+RELEASED_DEF_compact := 8fc0c15eb0ad82296a0b8cb92fc8a0c3a65d001655561979ad5e4abf4c0298a2
 RELEASED_LAYOUT_base ?= $(PD_DIR)/final.def
 RELEASED_LAYOUT_eco1 ?= $(BUILD)/eco1/pd/final.def
 RELEASED_LAYOUT_eco2 ?= $(BUILD)/eco2/pd/final.def
@@ -106,8 +107,8 @@ released-defs:
 	$(foreach level,$(RELEASED_LEVELS),layout=$(RELEASED_LAYOUT_$(level)); sum=$(RELEASED_DEF_$(level)); \
 	  if [ ! -s $$layout ]; then echo "FAIL $(level): $$layout is missing"; failed=1; \
 	  else built=$$(sha256sum < $$layout | cut -d' ' -f1); \
-	    if [ "$$built" = "$$sum" ]; then echo "released-defs: $(level) equals release 1.5 ($$(echo $$sum | cut -c1-8))"; \
-	    else echo "FAIL $(level): $$layout has SHA-256 $$(echo $$built | cut -c1-8), release 1.5 has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
+	    if [ "$$built" = "$$sum" ]; then echo "released-defs: $(level) equals $(RELEASED_RUN) ($$(echo $$sum | cut -c1-8))"; \
+	    else echo "FAIL $(level): $$layout has SHA-256 $$(echo $$built | cut -c1-8), $(RELEASED_RUN) has $$(echo $$sum | cut -c1-8)"; failed=1; fi; \
 	  fi; ) \
 	test $$failed -eq 0
 
