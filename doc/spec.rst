@@ -1019,22 +1019,22 @@ added and 0 moved from the spare level.
 Third engineering change in metal
 ---------------------------------
 
-In the RTL the third change qualifies the CNP's write of ``rt`` in X2 with a
-four-bit OR of the context's timer stage and adds no flop. The timer stage
-saturates at 15 and never wraps to 0, and a byte step raises only the byte
-stage, so the OR is 0 only when no timer step has come since the last CNP.
+In the RTL the third change qualifies the CNP's term of the target's load
+(``rt_loads`` in X2) with a four-bit OR of the context's timer stage and adds no
+flop. The timer stage saturates at 15 and never wraps to 0, and a byte step
+raises only the byte stage, so the OR is 0 only when no timer step has come
+since the last CNP.
 
-The gate patch is found on ECO 2's netlist. In each lane the select net of
-``rt`` keeps its other readers, and its two readers that lead only to the 19
-bits of ``rt`` move to a new net::
+The gate patch is found on ECO 2's netlist. In each lane the decode of a CNP
+keeps its other readers, and its reader in the target's load moves to a new
+net::
 
-    select AND (kind OR NOT (timer stage = 0))
+    CNP AND NOT (timer stage = 0)
 
-Here kind is the inverted low bit of the event kind, which is 1 for a request
-or a timer event and 0 for a CNP. In ECO 2's cells this is an AND4 of the timer
-stage's inverted register outputs, an inverter, an OR2 and an AND2, so the
-patch has four gates a lane, eight in all, and rewires four pins. On the pool
-each lane uses five spares of one X2 group, ten in all:
+In ECO 2's cells this is an AND4 of the timer stage's inverted register outputs
+and a NOR2 of the AND4 with the inverted decode, so the patch has two gates a
+lane, four in all, and rewires two pins. On the pool each lane uses four spares
+of one X2 group, eight in all:
 
 .. list-table::
    :header-rows: 1
@@ -1044,11 +1044,9 @@ each lane uses five spares of one X2 group, ten in all:
      - Function
    * - Two ``NAND2x1`` and a ``NOR2x1``
      - Timer stage = 0, from the inverted register outputs
-   * - ``INVx2``
-     - Timer stage not 0
-   * - ``AO22x1`` as AND-OR
-     - (select AND kind) OR (select AND timer stage not 0), which drives the
-       two rewired pins
+   * - ``NOR2x1``
+     - CNP and timer stage not 0, from timer stage = 0 and the inverted
+       decode, which drives the rewired pin
 
 The nets of the used spares and of the rewired pins are routed again.
 
