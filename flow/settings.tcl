@@ -21,6 +21,9 @@ lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NL
 # floorplan
 set core_utilization 0.46
 set core_aspect 1.5
+# The outline is the released block's, which the chip's floorplan holds. Sized from the netlist of the arbiter's
+# round robin, the core came a site pair wider and the die 47,844 um2, over the 47,825 um2 of the slot.
+set core_size {262.44 174.96}
 set core_margin 2.16
 set site_name asap7sc7p5t
 set min_routing_layer M2
@@ -64,13 +67,19 @@ set sch_band_depth {}
 # levels above the nearest leaf from which each SRAM's clock buffer is fed
 set macro_clock_levels_up 0
 # twin buffer that takes the sch port registers a level ahead, by the most registers that it clocks
-set sch_twin_cells {100000 BUFx8_ASAP7_75t_L}
-# cells, and first cells of a pair in series, from which each twin may be tuned to one arrival; none leaves
-# the twins as sized
-set sch_twin_choices {}
-set sch_twin_leads {}
-set sch_twin_lead_ps 25
-set sch_twin_levels 1
+# On the tree of run 28 (8 levels) one BUFx8 twin a leaf clocked its 45 registers at 268.9 ps, over 250 ps, and
+# a twin of 3 at 227.2 ps, so the twins are sized by load and tuned as on the 1 GHz grade.
+set sch_twin_cells {4 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12f_ASAP7_75t_L}
+# cells, and first cells of a pair in series, from which each twin may be tuned to one arrival ahead of the
+# mean, from up to the given levels above its leaf; none leaves the twins as sized
+set sch_twin_choices {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                      BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sch_twin_leads {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+set sch_twin_lead_ps 35
+set sch_twin_levels 2
+# Tuned with no bound, weak twins with a lead buffer clocked 24 sch registers of the grade with a 77.3 ps edge
+# at TT, against sign-off's 60 ps, so each level bounds the twins' edge at its registers by the estimate.
+set sch_twin_max_slew_ps 55
 # passes of that tuning
 set sch_twin_passes 1
 # repair margins in ps on placement parasitics; an empty hold margin leaves hold to the routing stage
