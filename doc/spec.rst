@@ -800,15 +800,17 @@ The neighbours' delays are not known to shrink, so the port budgets stay at
 
 The arrivals of the ``sch`` port registers must lie within 50 ps (5% of the
 period) of the mean register arrival, and their insertion delay stays at
-most 250 ps at the slow corner. With a mean arrival near 260 ps this leaves a
-window of about 40 ps. The buffers that clock these registers a level ahead
-are therefore tuned, each to bring its registers 35 ps ahead of the mean.
+most 250 ps at the slow corner. With the base's tree of 8 levels the mean
+arrival came near 280 ps, which left a window of about 20 ps, so the grade's
+tree aims at an edge of 65 ps in place of 55 ps and takes 7 levels, with its
+mean near 270 ps and a window of about 30 ps. The buffers that clock these
+registers a level ahead are tuned as on the base, each to bring its registers
+35 ps ahead of the mean.
 
 The grade's layout differs from the released one in a few settings, each
 derived in the run records:
 
-* the ``sch`` twins are sized by load and tuned to one arrival, with a buffer in
-  series or a feed a level further up where a size alone does not reach it;
+* the clock tree aims at an edge of 65 ps at the register clock pins;
 * the SRAM clock buffers are fed a level above the nearest leaf, so the SRAMs
   are clocked about a buffer ahead of the registers that drive them, against
   the 50 ps hold of their inputs;
