@@ -60,7 +60,10 @@ set scan_west_chains 8
 
 # clock tree
 # slew in ps that the tree builder aims at on register clock pins
-set cts_max_slew_ps 55
+# At 55 ps the trees of run 28 took 8 levels with their mean near 267 to 283 ps, which left the sch registers a
+# window of 17 to 40 ps under 250 ps, and they came up to 256.2 ps on the base and 253.9 ps on the 1 GHz grade.
+# At 65 ps the grade's tree took 7 levels and its mean fell by about 10 ps.
+set cts_max_slew_ps 65
 # depth of a band along the north edge into which the scheduler port registers are pulled once the tree is
 # built; none leaves them where they are placed
 set sch_band_depth {}

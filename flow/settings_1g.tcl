@@ -29,10 +29,6 @@ set sch_twin_choices {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx
 set sch_twin_leads {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 set sch_twin_lead_ps 35
 set sch_twin_levels 2
-# At the base's slew aim the tree of run 28 took 8 levels and a mean of 282.6 ps, which left the sch registers
-# 17 ps between 250 ps and 50 ps ahead of the mean, and they came up to 253.9 ps. A 65 ps aim gave 7 levels, a
-# mean of 271.9 ps and the registers at 228.9 to 244.5 ps, 43.0 ps ahead of it.
-set cts_max_slew_ps 65
 # The SRAMs take 50 ps of hold at their inputs, and with their clock at the level of the registers around
 # them 664 hold buffers stood before their inputs. The worst path into an SRAM kept 68.5 ps of setup and the
 # worst out of one over 300 ps, so the SRAM clocks are fed a level up, about a buffer ahead.

@@ -19,6 +19,8 @@ set m7_strap_offset 3.696
 set south_pin_pitch 0.288
 
 # clock tree
+# The derivative's tree met its window at the 55 ps aim (run 28), and keeps it.
+set cts_max_slew_ps 55
 # The back-to-back columns leave the tree no room for buffers down the middle of a lane, so it takes 8 levels
 # and 33,500 um of wire where the base takes 7 and 27,100 um, and every register is clocked about 18 ps later.
 # The sch port registers then have a window of about 25 ps between 55.6 ps ahead of the mean and 250 ps. With
