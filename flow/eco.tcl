@@ -300,7 +300,19 @@ foreach inst $added {
 
 # Each added cell takes the nearest run of fill in the rows around its start that is as wide as the cell, and
 # only the fill that it covers goes. The layout is full of cells and fill, so legalizing alone would have
-# nowhere to put it.
+# nowhere to put it. Fill inside a placement region is for the region's own cells: an added cell put there
+# was moved out by the legalizer, in run 28 by 150.8 um into the other lane.
+proc in_region {x_low y_low x_high y_high} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc take_fill {inst} {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
@@ -317,7 +329,8 @@ proc take_fill {inst} {
              [lindex $fill [expr {$last + 1}] 0] == [lindex $fill $last 1]} {
         incr last
       }
-      if {[lindex $fill $last 1] - $run_start >= $width} {
+      if {[lindex $fill $last 1] - $run_start >= $width &&
+          ![in_region $run_start $row [expr {$run_start + $width}] [expr {$row + $::row_height}]]} {
         set distance [expr {abs($run_start - $x) + abs($row - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $row $first $last]
