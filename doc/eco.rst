@@ -8,7 +8,7 @@ lets a waiting CNP go ahead of a scheduler request that is held on a bank
 conflict. ECO 3 carries both and keeps the target rate at a CNP unless a timer
 step has raised the rate since the last cut. It is made in metal only, on the
 mask revision's spare cells (*velella-rp specification*, section Spare cells).
-The base RTL and scripts are not edited. Each change is a patch in ``eco/``
+Each change is a patch in ``eco/``
 that make applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco1``,
 ``build/eco2`` or ``build/eco3``. The layout changes of ECO 1 and ECO 2 are made
 by ``flow/eco.tcl`` on the routed database before them, which also places the
@@ -395,188 +395,103 @@ in the trial below::
 Footprint
 ---------
 
-The figures below come from the clean run 16, in which both revisions were laid
-out again on a new base, ECO 2 on that run's ECO 1, beside those of runs 12 and
-13 on the base of run 11 (run 15 gave the same as run 13). The layout counts are
-the log's, against the database that each revision starts from.
+The layout counts are the log's, against the database that each revision
+starts from, in the last development build of run 28.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 32 11 11 11 11
+   :widths: 30 42 14 14
 
    * - Class
      - Reason
-     - ECO 1, run 13
-     - ECO 1, run 16
-     - ECO 2, run 13
-     - ECO 2, run 16
+     - ECO 1
+     - ECO 2
    * - Cells added, gates
-     - logic of the change, less dead gates reused (30 and 4)
-     - 132
-     - 132
-     - 34
-     - 34
+     - logic of the change, less dead gates reused (34 and 0)
+     - 136
+     - 18
    * - Cells added, flops
      - registers of the change
-     - 0
-     - 0
      - 0
      - 0
    * - Cells moved
      - none, because the start is locked
      - 0
      - 0
-     - 0
-     - 0
    * - Cells resized, threshold voltage
      - late paths of the change
-     - 25
-     - 11
-     - 394
-     - 477
+     - 27
+     - 5
    * - Cells resized, drive
      - late paths of the change whose cells were all SLVT
      - 0
      - 0
-     - 9
-     - 33
    * - Added cells at a faster threshold voltage
      - the same, counted as added
-     - 39
-     - 44
-     - 13
-     - 13
+     - 53
+     - 8
    * - Fill cells removed
      - room for the added and the larger cells
-     - 159
-     - 154
-     - 47
-     - 41
+     - 143
+     - 20
    * - Old gates left without loads
      - logic that the change replaced
-     - 19
-     - 20
-     - 26
-     - 27
-
-ECO 2 resized more cells in run 16. Its start, the ECO 1 of run 16, had a worst
-setup slack of 26.0 ps by the global route's estimate, and the stage holds the
-paths of the change to that slack plus 10 ps, so 691 of them counted as late
-before the swaps and 20 after them, the worst at 23.2 ps by the estimate. The
-rule of Timing repair above was not changed.
+     - 40
+     - 42
 
 Sign-off's frozen and slack checks hold both revisions to the base, so the
-counts of ECO 2 include those of ECO 1. The last two columns are the ECO 2 of
-run 13 and that of run 10, laid out on the base of run 09 with the global
-sweep, for comparison.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 14 14 15 15
-
-   * - Sign-off figure (run 16)
-     - Base
-     - ECO 1
-     - ECO 2
-     - ECO 2, run 13
-     - ECO 2, run 10
-   * - cells_added (at most 200)
-     -
-     - 132
-     - 166
-     - 166
-     - 167
-   * - cells_moved (at most 400)
-     -
-     - 0
-     - 0
-     - 0
-     - 0
-   * - cells_resized
-     -
-     - 11
-     - 496
-     - 422
-     - 519
-   * - Setup slack, slow corner
-     - +40.5 ps
-     - +42.7 ps
-     - +50.1 ps
-     - +46.3 ps
-     - +16.2 ps
-   * - Hold slack, fast corner
-     - +8.0 ps
-     - +8.0 ps
-     - +8.0 ps
-     - +7.7 ps
-     - +5.3 ps
+counts of ECO 2 include those of ECO 1: 154 cells added and none moved, against
+200 and 400. By the flow's extraction ECO 1 keeps +28.6 ps of setup and +9.2 ps
+of hold, and ECO 2 +23.8 ps and +9.2 ps.
 
 Pins, outline, clock tree and placement are unchanged, and the router left no
-violation. The worst hold path of every column of runs 13 and 16 is a scan
-link in the miss queue of lane 0 at the fast corner, in both modes, which the
-changes do not touch.
+violation.
 
 Setup of ECO 2
 --------------
 
-ECO 2 loses 18.6 ps of setup against the base, and the loss is its own logic.
-In lane 0 the precedence term enters the qualifier of the scheduler request
-ahead of the grant, and five added gates lie in series between the decode of
-the CNP's bank conflict and the grant gate. Every register behind the grant
-waits for them, the scheduler queue's output word (the pop) and the miss
-queue's replay entry first. After the threshold swaps the path from the
-arbiter's slot register to the pop is SLVT from end to end, so no swap
-recovers more, and that logic sets the revision's worst slack (sign-off reads
-+16.3 ps at the replay entry and +18.2 ps at the pop). In lane 1 the netlist
-comparison gives the same term a later entry, with 11 gates instead of 27, and
-the registers behind that lane's grant keep at least +66 ps.
-
-The reserve of *velella-rp specification*, section Engineering changes, is
-stated for the arbiter's grant and was met at the arbiter's own registers. For
-this change it has to be read on the paths through the request qualifier to the
-registers behind the grant. These had between 150 and 181 ps in the base, and
-the change costs about 165 ps there. The worst paths through the qualifier, by
-the project's own extraction at the slow corner, were:
+The precedence term changes the condition of the scheduler request, which the
+arbiter keeps as a net of its own (``sch_ok``) and the layout keeps as it is
+connected. The search gives the readers of each lane's ``sch_ok`` a new net,
+built from the old one and the term: 6 gates in lane 0 and 12 in lane 1, and no
+gate level in front of the registers behind the grant. The term's path, from
+the decode of the CNP's bank conflict through the new ``sch_ok`` and the round
+robin to the grant, costs those registers about 100 to 115 ps in lane 0 and 60
+to 85 ps in lane 1. The worst paths by the project's own extraction at the slow
+corner, in the last development build of run 28, were:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
-   * - Registers behind the grant, lane 0
-     - Base
-     - ECO 2
-   * - Scheduler queue output word (pop)
-     - 166.8 ps
-     - 1.6 ps
-   * - Miss queue replay entry
-     - 166.7 ps
-     - 2.9 ps
-   * - CNP queue skid buffer
-     - 150.6 ps
-     - 31.9 ps
+   * - Registers behind the grant
+     - Base, lane 0
+     - ECO 2, lane 0
+     - Base, lane 1
+     - ECO 2, lane 1
    * - Arbiter slot
-     - 180.7 ps
-     - 39.9 ps
+     - 187.0 ps
+     - 83.1 ps
+     - 179.1 ps
+     - 93.2 ps
+   * - CNP queue
+     - 137.0 ps
+     - 23.8 ps
+     - 158.6 ps
+     - 75.9 ps
+   * - Miss queue
+     - 143.0 ps
+     - 39.1 ps
+     - 157.4 ps
+     - 97.0 ps
+   * - Scheduler queue
+     - 37.9 ps
+     - 39.4 ps
+     - 53.9 ps
+     - 33.1 ps
 
-Those figures are of the trial on the base of run 09. On the base of run 11
-the threshold swaps alone left ECO 2 at -2.9 ps in the flow's own extracted
-timing, at ``u_lane0.u_sch_queue.count[1]``, and sign-off's slack check read
-+16.8 ps. The nine larger drives of the sizing step then gave ECO 2 +46.3 ps at
-sign-off, and its worst setup path was then one that the change does not pass,
-from ``lane0_now`` into the refill sum of lane 0's rate pipeline. On the base
-of run 16, with 477 threshold swaps and 33 larger drives, ECO 2 signs off at
-+50.1 ps, its worst path from ``u_lane0.u_rate_pipe.x2_cut_sum[6]`` to
-``u_lane0.u_rate_pipe.w_context[12]``, in the rate cut that ECO 1 changed. By
-the flow's own extraction the registers behind lane 0's grant keep +39.0 ps
-(the CNP queue's output word) and +41.7 ps (the scheduler queue's count). The
-added logic stays in front of the grant of lane 0, because the search found no
-later net of lane 0 that carries the whole precedence term.
-
-Before the change the pop's worst path started at ``sch0_req_valid`` and had
-+68.8 ps at sign-off. The threshold swaps of the earlier sweep did not cost the
-pop any slack: with every resized cell of that layout set back to its base
-threshold voltage, the pop falls from +0.7 ps to -58.8 ps by the project's own
-extraction.
+The revision's worst setup path is lane 0's, into the CNP queue (+23.8 ps). The
+scheduler queue's worst paths start at its ports and do not pass the grant.
 
 Target rate at a CNP (ECO 3)
 ============================
@@ -621,17 +536,13 @@ target run catches all of them.
 Gate patch
 ----------
 
-The search of section Layout change found, on ECO 2's routed netlist, a patch
-of 81 gates and 191 rewired pins: the select that writes ``x2_target`` into the
-19 ``rt`` bits of each lane also writes ``rc``, so no old net could take the new
-function for the ``rt`` bits alone, and the search rebuilt the new netlist's
-select from the grant and refill logic up. With composition allowed
-(``--compose``, used for ECO 3 only), the search may give a changed net a new
-net for only those of its readers that lead to changed registers alone, and
-may build that net's function from its old one and one or two nets of either
-netlist. The select's buffer and inverter in front of the ``rt`` bits then read
-a new net, and its readers for ``rc`` keep the old one. ECO 1's and ECO 2's
-patches are the same with the option as without it.
+The search of section Layout change runs on ECO 2's routed netlist with
+composition allowed (``--compose``, used for ECO 3 only). A changed net may
+then take a new net for only those of its readers that lead to changed
+registers alone, and that net's function may be built from its old one and one
+or two nets of either netlist. In each lane the decode of a CNP feeds the
+target's load ``rt_loads`` and the selects of the other fields. Its reader in
+``rt_loads`` moves to a new net, and its other readers keep the old one.
 
 .. list-table::
    :header-rows: 1
@@ -643,34 +554,27 @@ patches are the same with the option as without it.
    * - Timer stage is 0
      - AND4
      - the inverted outputs of the four ``tstage`` bits of ``x2_context``
-   * - Timer stage is not 0
-     - INV
-     - the AND4
-   * - Not a CNP, or a timer step since the cut
-     - OR2
-     - the inverted output of the event kind's bit 46 in ``x2_event``, the INV
-   * - New select of the ``rt`` bits
-     - AND2
-     - the old select, the OR2
+   * - A CNP, and a timer step since the cut
+     - NOR2
+     - the AND4, the inverted decode of a CNP
 
-That is 8 gates and 4 rewired pins for both lanes, and the patched netlist is
-proved equal to ECO 3's RTL. On ECO 2's routed layout the 4 rewired pins reach
+That is 4 gates and 2 rewired pins for both lanes, and the patched netlist is
+proved equal to ECO 3's RTL. On ECO 2's routed layout the 2 rewired pins reach
 38 registers, the 19 ``rt`` bits of each lane's W register, whose worst slack
-was +128.9 ps of setup at the slow corner and +18.7 ps of hold at the fast
-corner (``make eco3-slack``, run 20). Those figures set where the spare groups
-of X2 stand: 60 ps or more of setup leave room for a few gates and some tens of
-um of wire, so the groups go to the nearest uncongested tiles of the cells that
-the patch connects to, and hold needs no buffer.
+was +134.6 ps of setup at the slow corner and +29.8 ps of hold at the fast
+corner (run 28). Those figures set where the spare groups of X2 stand: 60 ps
+or more of setup leave room for a few gates and some tens of um of wire, so the
+groups go to the nearest uncongested tiles of the cells that the patch connects
+to, and hold needs no buffer.
 
 Mapping onto spares
 -------------------
 
 ``scripts/spare_map.py`` writes each new net of the patch as one expression of
-old nets and builds it from the pool's types. The AND of the select with
-(not a CNP, or not stage 0) becomes one AO22, ``select * kind + select *
-not_zero``, and stage 0 becomes two NAND2 and a NOR2, inverted by the INV. The
-five gates of a lane go to the group that has them in stock and lies nearest,
-on average, to the nine cells that they connect to.
+old nets and builds it from the pool's types. The NOR2 stays a NOR2, and stage
+0 becomes two NAND2 and a NOR2. The four gates of a lane go to the group that
+has them in stock and lies nearest, on average, to the six cells that they
+connect to.
 
 .. list-table::
    :header-rows: 1
@@ -682,46 +586,42 @@ on average, to the nine cells that they connect to.
      - Mean distance to the connected cells
    * - 0
      - ``spare_g00``
-     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``inv``, ``ao22``
-     - 11.4 um
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - 21.9 um
    * - 1
      - ``spare_g09``
-     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``inv``, ``ao22``
-     - 15.1 um
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - 41.2 um
 
 ``flow/eco_metal.tcl`` moves the spares' inputs from their tie nets to the
-patch's nets, gives their outputs new nets, moves the four readers to the
-AO22s, takes out the wires of every net whose pins changed and routes them
-again: 24 nets, with the two tie nets that lost loads. The log's footprint is
-10 spares used, 0 cells added, 0 moved, 0 removed and 0 resized, and the
-detailed route ends with no violation. The layout's netlist is proved equal to
-ECO 3's RTL (``build/eco3/metal_proved``).
+patch's nets, gives their outputs new nets, moves the two readers to the last
+NOR2s, takes out the wires of every net whose pins changed and routes them
+again: 22 nets, with the tie nets that lost loads. The log's footprint is 8
+spares used, 0 cells added, 0 moved, 0 removed and 0 resized, and the detailed
+route ends with no violation. The layout's netlist is proved equal to ECO 3's
+RTL (``build/eco3/metal_proved``).
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - The 38 registers behind the change, run 20
+   * - The 38 registers behind the change, run 28
      - Spare level
      - ECO 3, global route
      - ECO 3, extracted
    * - Worst setup slack, slow corner
-     - +128.8 ps
-     - +41.9 ps
-     - +69.6 ps
-   * - Worst setup slack of lane 0
-     - +141.8 ps
-     - 
-     - +77.8 ps
+     - +134.6 ps
+     - +122.3 ps
+     - +135.2 ps
    * - Worst hold slack, fast corner
-     - +18.7 ps
-     - +20.8 ps
-     - +18.7 ps
+     - +29.8 ps
+     - +30.5 ps
+     - +29.8 ps
 
-The change's paths now start at the ``tstage`` registers and pass four spares
-and their wires, about 60 ps more than the old select's paths, and the design's
-worst setup path is still ECO 2's, in the rate cut (+50.1 ps at sign-off). No
-spare buffer or inverter was needed for timing.
+The change's paths start at the ``tstage`` registers and pass four spares and
+their wires, and the design's worst setup path is not one of the change's
+(+24.4 ps by the flow's extraction, as on the spare level). No spare buffer or inverter was needed
+for timing.
 
 The compact derivative has ECO 3 in its RTL and a spare pool of its own, with
 none of its spares in use (*velella-rp specification*, section Spare cells of

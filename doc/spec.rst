@@ -1014,7 +1014,7 @@ The pool and the third change together are one engineering change, counted
 from ECO 2's routed layout against the 200 cells added and 400 moved of
 section Engineering changes. The pool adds 180 cells, tie cells included, and
 moves none, which leaves 20 cells for the hold buffers at the spare flops' scan
-links, of which 14 are used (run 21). The third change adds and moves nothing. The spare level's sign-off
+links, of which 8 are used (run 28). The third change adds and moves nothing. The spare level's sign-off
 holds its goals at 200 added and 400 moved from ECO 2, and that of ECO 3 at 0
 added and 0 moved from the spare level.
 
