@@ -299,13 +299,16 @@ Closed items
 Open items
 ==========
 
-- ECO 2's precedence term enters lane 0 at the request qualifier and puts five
-  gates in series in front of the grant, so the registers behind it lost about
-  165 ps of the 150 to 181 ps that they had in the base. The patch search found
-  no later net that carries the whole term. In run 16, 477 cells of the start
-  took a faster threshold voltage and 33 a larger drive on the paths of the
-  change. By the flow's own extraction the registers behind lane 0's grant keep
-  +39.0 ps, and ECO 2 signs off at +50.1 ps, on a path of the rate cut.
+- The arbiter of release 1.6 leaves the timer event out of the round robin, so
+  under a saturating load a sweep takes at least 65,536 cycles. The mend
+  (commit c61d465) is laid out on every level (run 28) and meets timing by the
+  flow's own extraction, but the whole sign-off of the mended levels (run 29)
+  is not finished and no release holds them.
+- ECO 2's precedence term changes the request condition, which the arbiter
+  keeps as the net ``sch_ok``. The patch takes that net with 18 gates, and the
+  term costs the registers behind lane 0's grant about 100 to 115 ps and lane
+  1's 60 to 85 ps. By the flow's own extraction ECO 2 keeps +23.8 ps, into lane
+  0's CNP queue (run 28).
 - Two mutants survive the testbench, and no test derived from the specification
   can reach them. A clock inverted at one fill register's clock gate captures
   the same value half a cycle early, which no port shows without real gate
@@ -329,27 +332,23 @@ Open items
   path +40.4 ps, where sign-off's own extraction gives +50.1 ps on ECO 2.
 - The SRAM timing views are typical only, so paths through the macros, the power
   figure and the IR drop are estimates.
-- The grade's ``sch`` window is about 40 ps wide between the 5% bound and the
-  250 ps insertion limit, and the tree's depth moves with the placement. In run
-  18 a placement that moved 16 registers gave a tree one level deeper and put the
-  latest ``sch`` register at 262 ps. A change to the grade's netlist or placement
-  must be judged again by the own clock report.
+- The grade's ``sch`` window depends on its tree's depth. At the 55 ps slew aim
+  the trees of run 28 took 8 levels and the window fell to 17 to 30 ps, so every
+  tree but the compact derivative's aims at 65 ps and takes 7. The grade keeps
+  setup +4.1 ps and hold +1.9 ps by the flow's extraction (run 28).
 - The grade's remaining hold buffers have causes that the layout does not remove
   (run 18). These are scan links, whose SI hold and the 8 ps uncertainty exceed a
   flop's fast clock-to-output, input ports whose minimum delay counts from the
   mean arrival, and the 50 ps input hold of the typical-only SRAM views.
-- The spare level and ECO 3 keep +6.4 ps of hold at FF where ECO 2 keeps +8.0
-  ps, on a scan link from a spare flop, after the spare stage mended those links
-  to 10 ps by its estimate (run 20).
+- The spare level and ECO 3 keep +2.8 ps of hold by the flow's extraction
+  (run 28), on the spare flops' scan links.
 - The spare flops' chains are assigned by the pool's plan, not by the change
   stage's rule of the shortest chain within 40 um, which left the chains two
   flops apart for 18 flops (run 20). An ordinary change keeps that rule.
-- The compact derivative's ``sch`` window is about 25 ps wide, because its tree
-  takes 8 levels and puts the mean near 280 ps, and the own clock report passes
-  by 3.1 ps on the 250 ps limit and 1.3 ps on the mean bound (run 23). A change
-  to its netlist, placement or tree must be judged again by that report.
-- The compact derivative's hold is +4.2 ps at FF against the released levels'
-  +5.1 to +8.0 ps (run 23).
+- The compact derivative's ``sch`` window is about 40 ps wide with its tree of
+  run 28. Tuned in three passes, its ``sch`` registers came 218.2 to 231.3 ps,
+  45.7 ps ahead of the mean, so the report passes by 9.9 ps on the mean bound
+  and 18.7 ps on the 250 ps limit. Its hold is +5.4 ps by the flow's extraction.
 - ECO 3 reaches the 1 GHz grade only as a new layout of the grade, which has not
   been made, so the mask revision with ECO 3 and the grade differ in the target
   rate at a CNP.

@@ -357,6 +357,16 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - 0
      - 22,218 (base); 22,174 (grade); not measured (compact)
 
+   * - 28 the arbiter's round robin, every level laid out again (last development build)
+     - not measured
+     - routed, flow's own extraction; sign-off checks on some builds only
+     - +37.9, +28.6, +23.8, +24.4, +24.4; +4.1 (grade, 1.0 ns); +31.8 (compact)
+     - 0
+     - +9.2 (base, ECO 1, ECO 2), +2.8 (spare level, ECO 3); +1.9 (grade); +5.4 (compact)
+     - not read
+     - 0
+     - not measured
+
 Records
 -------
 
@@ -387,3 +397,4 @@ Records
 - Run 25: make signoff of all seven levels from a clean checkout
 - Run 26: make signoff of all seven levels and the release runs
 - Run 27: the changed testbench on every level, and make signoff of release 1.6
+- Run 28: the arbiter's round robin, and every level laid out again
