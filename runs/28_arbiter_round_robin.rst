@@ -180,6 +180,15 @@ above passed slack and clocks (setup +41.0 ps, hold +5.0 ps), the base of the 55
 clocks on a 77.3 ps edge at 24 sch registers, which the bound on the twins' edge answers. The first whole
 sign-off of these layouts is run 29. The spare level's hold (+2.8 ps) and the grade's setup and hold are thin.
 
+CI (``.ci/run`` in a clean clone of commit 856ac1a with PATH and HOME alone) passed 26 of 26 steps, the new
+``sweep-load-fails`` included, in 34.1 minutes beside run 29's layouts and read-back of the hand-off views, over
+the 20-minute aim on a loaded machine.
+
+Run 29, ``make signoff`` of commit 4de1b3f in a fresh clone with an empty build folder, rebuilt all seven DEFs
+equal to those of this build (the DEF check passed on every level) and passed the test change of new flops
+(hold +9.2 ps), and all 28 hand-off views read back in OpenSTA. It was stopped at the end of the session
+during the base's whole sign-off, before any level's verdict, so it has no record of its own.
+
 The picture is the spare level of this build, with its spare groups ringed.
 
 .. image:: 28_spare.png
