@@ -1290,9 +1290,12 @@ at 55 ps. Where no choice keeps within the bound, the choice with the fastest
 edge is taken.
 
 With strong twins the offset from the mean moves about 6 ps later between the
-placement estimate and extraction, against 3 ps on the grade. The twins
-therefore aim 46 ps ahead of the mean by the estimate, for an arrival about
-40 ps ahead after extraction.
+placement estimate and extraction, against 3 ps on the grade. The twins' own
+loads on the upper levels also move the mean, so the derivative tunes them in
+three passes, each aimed 38 ps ahead of the mean that the pass before left. In
+run 28 one pass aimed 46 ps ahead left the ``sch`` port registers at 216.4 to
+245.9 ps, and three passes at 38 ps left them at 218.2 to 231.3 ps, 45.7 ps
+ahead of the mean, by the flow's extraction.
 
 .. list-table::
    :header-rows: 1
