@@ -13,7 +13,7 @@ Testbench for the rounded rate cut: the reference model rounds, and directed cut
    // unresolved CNPs and a timer event of a flow can each fall in any microsecond of its
 --- a/tb/velella_rp_tb.sv
 +++ b/tb/velella_rp_tb.sv
-@@ -2626,7 +2626,7 @@
+@@ -2917,7 +2917,7 @@
          probe(lane, {16'(16'h0020 + i), 8'(32 + i)}, seen);
          expect_field($sformatf("alpha after a CNP at shift %0d", i == 0 ? 0 : i == 1 ? 11 : i == 2 ? 12 : 15), seen.alpha,
                       i == 0 ? 65535 : i == 1 ? 14936 : i == 2 ? 14924 : 14913);
@@ -22,7 +22,7 @@ Testbench for the rounded rate cut: the reference model rounds, and directed cut
        end
      end
      cfg_write_now(16'h0010, 4);
-@@ -2743,6 +2743,34 @@
+@@ -3034,6 +3034,34 @@
          expect_field("timer event after a CNP: CNP seen", seen.cnp_seen, 0);
        end
      end

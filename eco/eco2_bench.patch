@@ -2,7 +2,7 @@ Testbench for CNP precedence: a CNP overtakes a request that waits on its bank p
 
 --- a/tb/velella_rp_tb.sv
 +++ b/tb/velella_rp_tb.sv
-@@ -2325,6 +2325,17 @@
+@@ -2657,6 +2657,17 @@
      cfg_wait();
    endtask
  
@@ -20,7 +20,7 @@ Testbench for CNP precedence: a CNP overtakes a request that waits on its bank p
    // DR-1, same-flow events every cycle, bank conflicts and bypass
    task automatic test_hazards();
      logic [23:0] flow;
-@@ -2459,6 +2470,41 @@
+@@ -2806,6 +2817,41 @@
        end
      end
  

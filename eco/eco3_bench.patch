@@ -16,7 +16,7 @@ Testbench for the target rate at a CNP: the reference model keeps the target unl
      c.tstage = 0;
 --- a/tb/velella_rp_tb.sv
 +++ b/tb/velella_rp_tb.sv
-@@ -2909,12 +2909,212 @@
+@@ -3105,12 +3105,212 @@
        expect_field("rounded cut of 14 Mb/s at alpha 32768 (10.5, a tie)", seen.rc, 11);
        probe(lane, {16'h0033, 8'd43}, seen);
        expect_field("six rounded cuts from 40 Mb/s", seen.rc, 26);
@@ -230,7 +230,7 @@ Testbench for the target rate at a CNP: the reference model keeps the target unl
    // counterexamples of the protocol models as directed cases. Cycle n is the model's
    // arbitration cycle: a request numbered n is taken at the port in cycle n - 2 + shift. A
    // fetch reaches the port one cycle later than in the model, because the port is a register,
-@@ -3455,6 +3655,7 @@
+@@ -3647,6 +3847,7 @@
        "config":        test_config();
        "hazards":       test_hazards();
        "rate":          test_rate();

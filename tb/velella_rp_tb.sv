@@ -2126,6 +2126,7 @@ module velella_rp_tb;
     logic [23:0] second;
     logic [23:0] victims [4];
     logic [23:0] newcomer;
+    logic [23:0] queued;
     int fetch_count;
 
     run_limit = 200000;
@@ -2238,6 +2239,33 @@ module velella_rp_tb;
       end
       wait_idle();
     end
+
+    // one flow queued in falling entry order
+    // Other flows' fills return from entry 14 down, and each freed entry takes the flow's next request, so its
+    // newest event ends in entry 0 and the replays must follow age, not entry number. The sweeper is stopped
+    // because a timer event would take a freed entry too.
+    cfg_write_now(16'h0018, 0);
+    quiet_knobs();
+    queued = {16'h7b00, 8'd170};
+    for (int k = 0; k < MQ_ENTRIES - 1; k++) begin
+      hold_fill({16'(16'h7a00 + k), 8'(150 + k)});
+      send_both({16'(16'h7a00 + k), 8'(150 + k)});
+    end
+    hold_fill(queued);
+    send_both(queued);
+    wait_fetches(MQ_ENTRIES);
+    for (int k = 1; k < MQ_ENTRIES; k++) begin
+      send_both(queued);
+    end
+    for (int k = MQ_ENTRIES - 2; k >= 0; k--) begin
+      release_fill({16'(16'h7a00 + k), 8'(150 + k)}, 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_answered(lane, {16'(16'h7a00 + k), 8'(150 + k)});
+      end
+      wait_cycles(8);
+    end
+    release_fill(queued, 1);
+    wait_idle();
 
     // victim choice in a full set
     victim_spread(8'd230);
