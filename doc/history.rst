@@ -177,45 +177,21 @@ Release 1.0 is commit 566f630, on the design and flow of commit 7ab7c06 (run
 Sign-off
 ========
 
-The figures of release 1.5 come from one ``make signoff`` in a fresh clone of
-commit be7ca0d with an empty build folder (run 21). Its whole sign-off of each
-of the six levels gave SIGNOFF PASS and wrote the record in runs/signoff.csv
-(commit 00547e4), and the release runs that followed on the same layouts passed
-under the release bars (92 minutes). The base, ECO 1, ECO 2 and the grade are
-the layouts of release 1.3 byte for byte, so their figures are those of run 19.
-The compact derivative's figures come from one ``make signoff`` of all seven
-levels in a fresh clone of commit 25aaa2e with an empty build folder (run 25).
-It gave SIGNOFF PASS on each level, rebuilt the six released levels and the
-derivative's layout of run 23 byte for byte, and wrote the same record rows as
-run 23. Run 26 repeated that ``make signoff`` in a fresh clone of commit
-4e4d6bf, on the same design and flow, with the same seven layouts and record
-rows, and the release runs of all seven levels then passed on its layouts under
-the release bars. The RTL was frozen at commit 0a597c9. The grade's RTL is ECO
-2's with the change of run 17, and the RTL of ECO 3 and of the derivative is
-ECO 2's with ECO 3's patch in eco/.
+The mended levels' figures come from one ``make signoff`` of commit 4c30797 in a
+fresh clone (run 30). Its design and flow are those of commit 4de1b3f, and its
+build folder was that of run 29, which had rebuilt all seven layouts from an
+empty folder in a fresh clone of 4de1b3f. Run 30 made the ECO stages, the spare
+stage, the metal-only stage, the hand-off views and the own checks again, and
+every DEF equals run 28's. The whole sign-off of each of the seven levels gave
+SIGNOFF PASS and wrote the record in runs/signoff.csv (commit afaf7ed). Every own
+check passed on each layout, the test change of 17 flops passed on the base
+with hold +9.2 ps, and the hand-off views of all seven read back in OpenSTA
+without a miss. No release runs have been made on these layouts.
 
-Each of the three revisions, the 1 GHz grade, the spare level and ECO 3 gives
-SIGNOFF PASS in its whole sign-off (run 21), and every own check passes on each
-layout. These are the four-state simulation of the final netlist, the scan
-shift of every chain, the clock report, the SLVT share and the floorplan and
-scan check. The grade, the spare level and ECO 3 also pass the comparison of
-their supply pins with ECO 2's, and the spare level and ECO 3 the spare-cell
-check. The released DEFs equal those of release 1.3, the test change of 17
-flops passes on the base, and the hand-off views of all six read back in
-OpenSTA without a miss (run 21). The release runs of all six passed under the
-release bars, which compare every figure with the record (run 21). The design,
-its grade, the spare level and ECO 3 are signed off.
-
-The compact derivative gives SIGNOFF PASS in its whole sign-off in the clean
-``make signoff`` of all seven levels (run 25, 172.8 minutes, commit 25aaa2e),
-and every own check passes on its layout. These are the four-state simulation,
-the scan shift of every chain with its 18 spare flops, the clock report, the
-SLVT share, its own floorplan and scan targets and the spare-cell check. Its
-hand-off views read back in OpenSTA without a miss. The six released DEFs
-equal release 1.4's in that run. Run 26 rebuilt all seven layouts byte for byte
-in a fresh clone of commit 4e4d6bf (127.2 minutes), and the release runs of the
-seven levels passed on them under the release bars (116 minutes). The
-derivative is signed off and released in release 1.5.
+The mended levels are therefore signed off, but not released. Releases 1.5 and
+1.6 hold the layouts of the arbiter that leaves the timer event out of the round
+robin. Their sign-off and release runs are runs 25 to 27, and their figures are
+in those records.
 
 Closed items
 ============
@@ -296,19 +272,35 @@ Closed items
   them from ``flow/eco_common.tcl``. The released-DEF check of run 27 compared
   all seven DEFs with release 1.5's and found them equal, ECO 3's included.
 
+- The arbiter takes new events by a round robin of the scheduler request, the
+  CNP and the timer event, the last winner setting the next order, with the
+  64-cycle rule and ECO 2's overtaking rule kept (commit c61d465, after
+  freeze). Release 1.6 took a timer event only at age 63 or when neither other
+  event could issue, so under a saturating load a sweep took at least 65,536
+  cycles. The bench's ``sweep_load`` test fails in all eight phases on that
+  arbiter (``make sweep-load-fails``) and passes on every level's RTL. Every
+  level was laid out again (run 28): ECO 1 adds 136 cells to the base and ECO 2
+  18 more, the spare level 180 spares and 8 hold buffers, and ECO 3 uses 8
+  spares of groups 00 and 09 with 22 nets rerouted. All seven gave SIGNOFF PASS
+  in run 30.
+- The miss run holds one flow's events in falling entry order, so that its
+  replays must follow allocation age (commit 1fbbc2a). It catches mutant 29, a
+  stuck age bit of lane 1's miss queue, which survived every run of ECO 2's
+  bench in run 30, on ECO 2, ECO 1, ECO 3, the grade and the base in both
+  simulators, and the unmutated benches of those five levels pass all 56 runs.
+
 Open items
 ==========
 
-- The arbiter of release 1.6 leaves the timer event out of the round robin, so
-  under a saturating load a sweep takes at least 65,536 cycles. The mend
-  (commit c61d465) is laid out on every level (run 28) and meets timing by the
-  flow's own extraction, but the whole sign-off of the mended levels (run 29)
-  is not finished and no release holds them.
+- No release holds the mended levels. Their release runs have not been made,
+  and the miss run's new case, which catches mutant 29 (commit 1fbbc2a), has
+  not been through a whole sign-off. Until then ECO 2, the grade, the spare
+  level and ECO 3 read 28 of 30 mutants in their sign-off (run 30).
 - ECO 2's precedence term changes the request condition, which the arbiter
   keeps as the net ``sch_ok``. The patch takes that net with 18 gates, and the
   term costs the registers behind lane 0's grant about 100 to 115 ps and lane
-  1's 60 to 85 ps. By the flow's own extraction ECO 2 keeps +23.8 ps, into lane
-  0's CNP queue (run 28).
+  1's 60 to 85 ps. ECO 2 keeps +38.5 ps at sign-off, from lane 0's arbiter slot
+  into its CNP queue (run 30).
 - Two mutants survive the testbench, and no test derived from the specification
   can reach them. A clock inverted at one fill register's clock gate captures
   the same value half a cycle early, which no port shows without real gate
@@ -335,13 +327,13 @@ Open items
 - The grade's ``sch`` window depends on its tree's depth. At the 55 ps slew aim
   the trees of run 28 took 8 levels and the window fell to 17 to 30 ps, so every
   tree but the compact derivative's aims at 65 ps and takes 7. The grade keeps
-  setup +4.1 ps and hold +1.9 ps by the flow's extraction (run 28).
+  setup +5.7 ps and hold +1.5 ps at sign-off (run 30).
 - The grade's remaining hold buffers have causes that the layout does not remove
   (run 18). These are scan links, whose SI hold and the 8 ps uncertainty exceed a
   flop's fast clock-to-output, input ports whose minimum delay counts from the
   mean arrival, and the 50 ps input hold of the typical-only SRAM views.
-- The spare level and ECO 3 keep +2.8 ps of hold by the flow's extraction
-  (run 28), on the spare flops' scan links.
+- The spare level and ECO 3 keep +2.7 ps of hold at sign-off (run 30), on a
+  spare flop's scan link.
 - The spare flops' chains are assigned by the pool's plan, not by the change
   stage's rule of the shortest chain within 40 um, which left the chains two
   flops apart for 18 flops (run 20). An ordinary change keeps that rule.
@@ -373,8 +365,8 @@ failed``.
 
 ``make signoff`` rebuilds the three revisions, the spare level, ECO 3, the 1 GHz
 grade and the compact derivative from a clean checkout to GDS with their
-hand-off views. It fails unless the seven released DEFs equal those of release
-1.5 (``make released-defs``). It lays out the test change of 17 flops on the
+hand-off views. It fails unless the seven DEFs equal those of run
+28 (``make released-defs``). It lays out the test change of 17 flops on the
 base (``make eco-scan-case``), which shows them joining existing clock leaves
 and scan chains with hold met, and reads the views back in OpenSTA (``make
 handoff-readback``). It then runs the whole sign-off of each level with
@@ -384,7 +376,9 @@ own-checks-base``, ``-eco1``, ``-eco2``, ``-1g``, ``-spare``, ``-eco3``,
 failing on changed DEFs of ECO 1, the spare level and the compact derivative, a
 moved strap and four faulty copies of the spare level. Last, it compares the two simulators on every
 bench run of the design and of ECO 3 (``make bench-agree``) and shows that
-check failing on release 1.5's bench (``make bench-agree-fails``). ``make
+check failing on release 1.5's bench, which it takes from the repository's
+history (``make bench-agree-fails``). It also shows the ``sweep_load`` test
+failing on release 1.6's arbiter (``make sweep-load-fails``). ``make
 signoff SIGNOFF_FLAGS=--release`` signs off under the release bars instead,
 which compare every figure with the committed record, and ``make release`` runs
 those sign-offs alone. ``make model`` runs the protocol models.
@@ -441,5 +435,17 @@ those sign-offs alone. ``make model`` runs the protocol models.
      - 434aceb
      - 25 of 25 steps passed
      - 19.9 minutes
+   * - ``make ci`` in a clean clone, environment of PATH and HOME alone, beside run 29
+     - 856ac1a
+     - 26 of 26 steps passed
+     - 34.1 minutes
+   * - ``make ci`` in a clean clone, environment of PATH and HOME alone, beside run 30
+     - 4c30797
+     - 26 of 26 steps passed
+     - 32.1 minutes
+   * - ``make signoff`` of seven levels (run 30)
+     - 4c30797
+     - SIGNOFF PASS on every level, every own check passed, ``bench-agree-fails`` stopped on its old patch (mended in 672371e)
+     - 254 minutes, on run 29's build folder
 
 CI aims at 20 minutes.

@@ -1301,32 +1301,32 @@ ahead of the mean, by the flow's extraction.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Own clock report, extracted, run 23
+   * - Own clock report, extracted, run 30
      - Slow corner
      - Fast corner
      - Bound
    * - ``sch`` port registers, earliest
-     - 226.0 ps
-     - 144.5 ps
+     - 218.2 ps
+     - 134.2 ps
      - 
    * - ``sch`` port registers, latest
-     - 246.9 ps
-     - 160.8 ps
+     - 231.3 ps
+     - 144.0 ps
      - 250 ps at the slow corner
-   * - Mean arrival of all 13,348 registers
-     - 280.3 ps
-     - 176.0 ps
+   * - Mean arrival of all 13,350 registers
+     - 263.9 ps
+     - 166.2 ps
      - 
    * - Largest ``sch`` offset from the mean
-     - 54.3 ps
-     - 31.6 ps
+     - 45.7 ps
+     - 32.0 ps
      - 55.6 ps
 
-The report passes with 3.1 ps to spare on the insertion delay and 1.3 ps on
-the offset from the mean. These margins are thin, so a change to the
-derivative's netlist, placement or tree must be judged again by the own clock
-report. The worst register clock edge of the layout is 40.5 ps at the slow
-corner. The sign-off figures of the derivative are given in *velella-rp
+The report passes with 18.7 ps to spare on the insertion delay and 9.9 ps on
+the offset from the mean. A change to the derivative's netlist, placement or
+tree must still be judged again by the own clock report, because the window
+is about 40 ps wide. The worst register clock edge of the layout is 41.0 ps at
+the typical corner in sign-off. The sign-off figures of the derivative are given in *velella-rp
 integration notes*, section Compact derivative.
 
 As on the 1 GHz grade, each SRAM's clock buffer is fed a level above the

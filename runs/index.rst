@@ -366,6 +366,24 @@ gives its standard-cell area with scan flops, which identifies the synthesis run
      - not read
      - 0
      - not measured
+   * - 29 make signoff of the mended levels in a clean clone, stopped at the session's end
+     - as run 28
+     - all seven layouts rebuilt equal to run 28's, stopped during the base's sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not measured
+   * - 30 make signoff of the mended levels in a clean clone on run 29's build folder
+     - as run 28
+     - sign-off of all seven levels, SIGNOFF PASS
+     - +40.4, +38.5, +38.5, +38.8, +38.8; +5.7 (grade, 1.0 ns); +41.0 (compact)
+     - 0
+     - +8.3 (base, ECO 1, ECO 2), +2.7 (spare level, ECO 3); +1.5 (grade); +5.0 (compact)
+     - not read
+     - 0
+     - not measured
 
 Records
 -------
@@ -398,3 +416,4 @@ Records
 - Run 26: make signoff of all seven levels and the release runs
 - Run 27: the changed testbench on every level, and make signoff of release 1.6
 - Run 28: the arbiter's round robin, and every level laid out again
+- Run 30: make signoff of the mended levels
