@@ -294,8 +294,9 @@ Open items
 
 - No release holds the mended levels. Their release runs have not been made,
   and the miss run's new case, which catches mutant 29 (commit 1fbbc2a), has
-  not been through a whole sign-off. Until then ECO 2, the grade, the spare
-  level and ECO 3 read 28 of 30 mutants in their sign-off (run 30).
+  not been through a whole sign-off. ECO 2, the grade, the spare level, ECO 3
+  and the derivative read 28 of 30 mutants in their sign-off of run 30, and the
+  sign-off's mutant check alone read 29 of 30 on ECO 2 with the new case.
 - ECO 2's precedence term changes the request condition, which the arbiter
   keeps as the net ``sch_ok``. The patch takes that net with 18 gates, and the
   term costs the registers behind lane 0's grant about 100 to 115 ps and lane

@@ -140,14 +140,23 @@ on ECO 2 with::
    BENCH FAIL: 1 errors in miss
 
 It fails in Verilator too, and the unmutated benches of the five levels pass all 56 runs. The change came after
-run 30, so run 30's mutant counts are those of the old bench, and no whole sign-off has yet measured the new
-one. On ECO 2 the fault shows as a stalled flow that only the 30,000-cycle watchdog reports, because the
+run 30's whole sign-offs, so their mutant counts are those of the old bench. The sign-off's bench, coverage and
+mutant checks alone (``signoff run signoff/velella_rp_eco2.toml --only lock,design,bench,coverage,mutants``, in
+run 30's clone at commit 655089a) then caught it on ECO 2 in the miss run::
+
+   29,all,caught,test=miss,".../eco2/rtl/rp_miss_queue.sv:263: the value after 'age[pair(i, j)] <= 1'b0;' ...
+   mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   SIGNOFF PARTIAL velella_rp_eco2 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+Coverage stayed at 99.87% of lines and 98.99% of branches. The grade, the spare level, ECO 3 and the
+derivative were not measured this way, and no whole sign-off has run the new bench. On ECO 2 the fault shows as a stalled flow that only the 30,000-cycle watchdog reports, because the
 specification gives a miss no latency bound.
 
 Not run or not met
 ------------------
 
 - The release runs of the seven levels were not run in this session, so no release holds the mended levels.
-- No whole sign-off has run with the miss run's new case, so mutant 29 still counts as a survivor on five levels.
+- No whole sign-off has run with the miss run's new case. The sign-off's mutant check catches mutant 29 with it
+  on ECO 2 (a partial run); the grade, the spare level, ECO 3 and the derivative were not measured.
 - The thin margins stand: the grade keeps setup +5.7 ps and hold +1.5 ps, and the spare level and ECO 3 hold
   +2.7 ps.
