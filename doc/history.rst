@@ -444,6 +444,10 @@ those sign-offs alone. ``make model`` runs the protocol models.
      - 4c30797
      - 26 of 26 steps passed
      - 32.1 minutes
+   * - ``make ci`` in a clean clone, environment of PATH and HOME alone, with the miss run's new case
+     - 789e2ef
+     - 26 of 26 steps passed
+     - 36.4 minutes
    * - ``make signoff`` of seven levels (run 30)
      - 4c30797
      - SIGNOFF PASS on every level, every own check passed, ``bench-agree-fails`` stopped on its old patch (mended in 672371e)
