@@ -417,3 +417,4 @@ Records
 - Run 27: the changed testbench on every level, and make signoff of release 1.6
 - Run 28: the arbiter's round robin, and every level laid out again
 - Run 30: make signoff of the mended levels
+- Run 31: make signoff with the miss run's new case from an empty build folder
