@@ -177,16 +177,16 @@ Release 1.0 is commit 566f630, on the design and flow of commit 7ab7c06 (run
 Sign-off
 ========
 
-The mended levels' figures come from one ``make signoff`` of commit 4c30797 in a
-fresh clone (run 30). Its design and flow are those of commit 4de1b3f, and its
-build folder was that of run 29, which had rebuilt all seven layouts from an
-empty folder in a fresh clone of 4de1b3f. Run 30 made the ECO stages, the spare
-stage, the metal-only stage, the hand-off views and the own checks again, and
-every DEF equals run 28's. The whole sign-off of each of the seven levels gave
-SIGNOFF PASS and wrote the record in runs/signoff.csv (commit afaf7ed). Every own
-check passed on each layout, the test change of 17 flops passed on the base
-with hold +9.2 ps, and the hand-off views of all seven read back in OpenSTA
-without a miss. No release runs have been made on these layouts.
+The mended levels' figures come from one ``make signoff`` of commit fb4e07d in a
+fresh clone with an empty build folder (run 31). Its design and flow are those
+of commit 4de1b3f, and its bench holds the miss run's case of commit 1fbbc2a.
+Every DEF equals run 28's, and the whole sign-off of each of the seven levels
+gave SIGNOFF PASS, with 29 of 30 mutants caught on every level. Every own check
+passed on each layout, the test change of 17 flops passed on the base with hold
++9.2 ps, the hand-off views of all seven read back in OpenSTA without a miss,
+and ``make signoff`` ended with ``make signoff passed``. Every recorded figure
+equals run 30's, so runs/signoff.csv holds the rows of commit afaf7ed. No
+release runs have been made on these layouts.
 
 The mended levels are therefore signed off, but not released. Releases 1.5 and
 1.6 hold the layouts of the arbiter that leaves the timer event out of the round
@@ -288,15 +288,12 @@ Closed items
   stuck age bit of lane 1's miss queue, which survived every run of ECO 2's
   bench in run 30, on ECO 2, ECO 1, ECO 3, the grade and the base in both
   simulators, and the unmutated benches of those five levels pass all 56 runs.
+  In run 31 the sign-off caught 29 of 30 mutants on every level.
 
 Open items
 ==========
 
-- No release holds the mended levels. Their release runs have not been made,
-  and the miss run's new case, which catches mutant 29 (commit 1fbbc2a), has
-  not been through a whole sign-off. ECO 2, the grade, the spare level, ECO 3
-  and the derivative read 28 of 30 mutants in their sign-off of run 30, and the
-  sign-off's mutant check alone read 29 of 30 on ECO 2 with the new case.
+- No release holds the mended levels. Their release runs have not been made.
 - ECO 2's precedence term changes the request condition, which the arbiter
   keeps as the net ``sch_ok``. The patch takes that net with 18 gates, and the
   term costs the registers behind lane 0's grant about 100 to 115 ps and lane
@@ -321,8 +318,11 @@ Open items
   read-back of the hand-off views in OpenSTA gives hold +8.8 ps at FF (run 16).
   No sign-off check covers them.
 - The hand-off SPEF files of SS and FF hold the same extraction, because the kit
-  has one set of extraction rules. Read back in OpenSTA, it gives the worst setup
-  path +40.4 ps, where sign-off's own extraction gives +50.1 ps on ECO 2.
+  has one set of extraction rules. It is the layout tool's own extraction, which
+  gives more capacitance than sign-off's, so the read-back of the hand-off views
+  lies up to 13.6 ps below sign-off at setup (ECO 2) and 0.1 to 1.2 ps above it
+  at hold at FF. With sign-off's parasitics, the hand-off netlist and SDC give
+  sign-off's slacks within 1.2 ps (run 31).
 - The SRAM timing views are typical only, so paths through the macros, the power
   figure and the IR drop are estimates.
 - The grade's ``sch`` window depends on its tree's depth. At the 55 ps slew aim
@@ -452,5 +452,13 @@ those sign-offs alone. ``make model`` runs the protocol models.
      - 4c30797
      - SIGNOFF PASS on every level, every own check passed, ``bench-agree-fails`` stopped on its old patch (mended in 672371e)
      - 254 minutes, on run 29's build folder
+   * - ``make ci`` in a clean clone, environment of PATH and HOME alone, beside run 31
+     - fb4e07d
+     - 26 of 26 steps passed
+     - 34.8 minutes
+   * - ``make signoff`` of seven levels (run 31)
+     - fb4e07d
+     - SIGNOFF PASS on every level, every own check passed, ``make signoff passed``
+     - 281 minutes, from an empty build folder
 
 CI aims at 20 minutes.
