@@ -185,8 +185,9 @@ gave SIGNOFF PASS, with 29 of 30 mutants caught on every level. Every own check
 passed on each layout, the test change of 17 flops passed on the base with hold
 +9.2 ps, the hand-off views of all seven read back in OpenSTA without a miss,
 and ``make signoff`` ended with ``make signoff passed``. Every recorded figure
-equals run 30's, so runs/signoff.csv holds the rows of commit afaf7ed. No
-release runs have been made on these layouts.
+equals run 30's, so runs/signoff.csv holds the rows of commit afaf7ed. The
+release runs of the base and ECO 1 passed on the same layouts, and those of the
+other five levels have not been run.
 
 The mended levels are therefore signed off, but not released. Releases 1.5 and
 1.6 hold the layouts of the arbiter that leaves the timer event out of the round
@@ -293,7 +294,8 @@ Closed items
 Open items
 ==========
 
-- No release holds the mended levels. Their release runs have not been made.
+- No release holds the mended levels. Only the base's and ECO 1's release runs
+  have been made (run 31).
 - ECO 2's precedence term changes the request condition, which the arbiter
   keeps as the net ``sch_ok``. The patch takes that net with 18 gates, and the
   term costs the registers behind lane 0's grant about 100 to 115 ps and lane

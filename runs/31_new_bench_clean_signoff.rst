@@ -108,4 +108,14 @@ ECO 2, and optimistic at hold at FF, by 0.1 ps on the spare level and ECO 3 to 1
 ECO 1 +42.5 ps of setup and +10.5 ps of hold, further from sign-off at hold, so the flow was not changed. The
 item is listed in the integration notes.
 
-No release runs were made on these layouts.
+Release runs
+------------
+
+The release runs began on the same layouts and build folder, with the clone brought to commit cf0b0dd, whose
+changes after fb4e07d are documents and records. Those of the base and ECO 1 passed, in 27 and 29 minutes::
+
+   SIGNOFF PASS velella_rp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS velella_rp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other five levels' release runs did not fit in the session and have not been run, so ``make release`` as a
+whole has not been run on these layouts.
